@@ -3,9 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size 22,000 cells. The size check allows 1.5 times this figure,
-# so 29,334 puts its ceiling at twice the plan.
-cells = 29334
+# Planned size 12,500 synthesized cells at NCAND = 16, from the trial
+# synthesis (the requirements estimated about 22,000). The size check allows
+# 1.5 times this figure, so 16,667 puts its ceiling at twice the plan.
+cells = 16667
 
 [limits]
 # Static drop is shared between the levels: 1.0% here, 2.0% at the top.
@@ -31,3 +32,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline fixed at RTL freeze: the 1.6:1 slice sized at 52% utilization of
+# the placed cells, taps and macros (die 7,449.5 um2 at commit f4e2ff2).
+[[goal]]
+figure = "die_area_um2"
+min = 7400.0
+max = 7500.0

@@ -3,9 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size 14,000 cells of the top's own. The size check allows 1.5 times
-# this figure, so 18,667 puts its ceiling at twice the plan.
-cells = 18667
+# Planned size 16,500 synthesized cells of the top's own, from the trial
+# synthesis (the requirements estimated about 14,000). The size check allows
+# 1.5 times this figure, so 22,000 puts its ceiling at twice the plan.
+cells = 22000
 
 [limits]
 # Static drop is shared between the levels: 2.0% here, 1.0% in each slice.
@@ -83,3 +84,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_bin_rate_pct"
 min = 100.0
+
+# Outline fixed at RTL freeze: six slices in two rows of three, channels of
+# 12 um or less, and the top's bands (die 64,200.1 um2 at commit f4e2ff2).
+[[goal]]
+figure = "die_area_um2"
+min = 63500.0
+max = 65000.0

@@ -18,15 +18,16 @@ SLICE_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/$(SLICE_CONFIG) WORK_HOME=$(
 
 # Stage inputs
 SLICE_SYNTH_INPUTS = $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk
-SLICE_FLOORPLAN_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_CONFIG) flow/scripts/slice_outline.py \
+SLICE_FLOORPLAN_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_CONFIG) \
   flow/scripts/slice_floorplan.tcl flow/scripts/slice_macros.tcl flow/scripts/slice_pins.tcl \
   flow/scripts/slice_tapcell.tcl flow/scripts/slice_pdn.tcl flow/scripts/scan_swap.tcl
 SLICE_GLOBAL_PLACE_INPUTS = $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_SDC) $(SLICE_CONFIG) \
-  flow/scripts/scan_stitch.tcl
+  flow/scripts/scan_stitch.tcl flow/scripts/dead_cells.tcl
 SLICE_PLACE_INPUTS = $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_SDC) $(SLICE_CONFIG)
 SLICE_CTS_INPUTS = $(SLICE_RESULTS)/3_place.odb $(SLICE_SDC) $(SLICE_CONFIG) flow/scripts/slice_cts.tcl \
-  flow/scripts/slice_repair.tcl flow/scripts/scan_reorder.tcl tools/slice_cts.tcl
-SLICE_GLOBAL_ROUTE_INPUTS = $(SLICE_RESULTS)/4_cts.odb $(SLICE_CONFIG) flow/scripts/slice_route.tcl
+  flow/scripts/slice_repair.tcl flow/scripts/scan_reorder.tcl tools/slice_cts.tcl flow/scripts/dead_cells.tcl
+SLICE_GLOBAL_ROUTE_INPUTS = $(SLICE_RESULTS)/4_cts.odb $(SLICE_CONFIG) flow/scripts/slice_route.tcl \
+  flow/scripts/route_check.tcl flow/scripts/dead_cells.tcl
 SLICE_ROUTE_INPUTS = $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_CONFIG) flow/scripts/slice_fill.tcl
 SLICE_FINAL_INPUTS = $(SLICE_RESULTS)/5_route.odb $(SLICE_CONFIG) flow/scripts/slice_final.tcl
 SLICE_VIEW_INPUTS = $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE_SDC) \

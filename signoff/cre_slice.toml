@@ -35,7 +35,8 @@ stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
 # Port budgets of the slice constraints: the top's registers take 60% of the
-# period in function and of the scan clock in shift.
+# period in function and of the scan clock in shift. Data inputs change no
+# earlier than 40 ps after the mean arrival, from the top's measured paths.
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
@@ -44,13 +45,13 @@ load_ff = 4.0
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.706]
+input_ns = [0.040, 0.706]
 output_ns = [0.0, 0.706]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 6.0]
+input_ns = [0.040, 6.0]
 output_ns = [0.0, 6.0]
 
 [[allow]]

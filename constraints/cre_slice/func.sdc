@@ -32,10 +32,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set port_budget 706
 
+# Data inputs change no earlier than 40 ps after the mean arrival at FF: the
+# top's launching register and its shortest wire, measured flat, leave more
+# than that. Scan inputs keep 0, since their wires run straight from pins.
+set input_floor 40
+
 # Bin stream
 set bin_in [get_ports {bin_tdata[*] bin_tvalid bin_tlast bin_tuser}]
 set_input_delay {*}$outside -max $port_budget $bin_in
-set_input_delay {*}$outside -min 0 $bin_in
+set_input_delay {*}$outside -min $input_floor $bin_in
 set_output_delay {*}$outside -max $port_budget [get_ports bin_tready]
 set_output_delay {*}$outside -min 0 [get_ports bin_tready]
 
@@ -43,7 +48,7 @@ set_output_delay {*}$outside -min 0 [get_ports bin_tready]
 set tile_in [get_ports {tile_valid tile_pic init_valid init_ctx[*] init_word[*]}]
 set tile_out [get_ports {tile_ready init_req}]
 set_input_delay {*}$outside -max $port_budget $tile_in
-set_input_delay {*}$outside -min 0 $tile_in
+set_input_delay {*}$outside -min $input_floor $tile_in
 set_output_delay {*}$outside -max $port_budget $tile_out
 set_output_delay {*}$outside -min 0 $tile_out
 
@@ -52,27 +57,27 @@ set tot_out [get_ports {tot_valid tot_data[*] tot_last tot_pic tot_ovf}]
 set_output_delay {*}$outside -max $port_budget $tot_out
 set_output_delay {*}$outside -min 0 $tot_out
 set_input_delay {*}$outside -max $port_budget [get_ports tot_ready]
-set_input_delay {*}$outside -min 0 [get_ports tot_ready]
+set_input_delay {*}$outside -min $input_floor [get_ports tot_ready]
 
 # CTU log
 set log_out [get_ports {log_valid log_data[*] log_ctu[*] log_last}]
 set_output_delay {*}$outside -max $port_budget $log_out
 set_output_delay {*}$outside -min 0 $log_out
 set_input_delay {*}$outside -max $port_budget [get_ports log_ready]
-set_input_delay {*}$outside -min 0 [get_ports log_ready]
+set_input_delay {*}$outside -min $input_floor [get_ports log_ready]
 
 # Counters
 set stat_out [get_ports {stat_bins[*] stat_span[*] stat_stalls[*] stat_holds[*] stat_tiles[*] stat_busy}]
 set_output_delay {*}$outside -max $port_budget $stat_out
 set_output_delay {*}$outside -min 0 $stat_out
 set_input_delay {*}$outside -max $port_budget [get_ports cfg_clear]
-set_input_delay {*}$outside -min 0 [get_ports cfg_clear]
+set_input_delay {*}$outside -min $input_floor [get_ports cfg_clear]
 
 # Reset
 # rst_n comes registered from the top's reset pipeline, so it is an ordinary
 # synchronous input.
 set_input_delay {*}$outside -max $port_budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $input_floor [get_ports rst_n]
 
 # Test ports
 # They are wired to the top's test ports and carry no data in function, but

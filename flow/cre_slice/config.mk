@@ -23,10 +23,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_D
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# The core is a 1.6:1 rectangle sized so that cells (flops at their scan
-# size), taps and macros fill 52% of it. A 1.08 um margin (four rows) holds
-# the pins. Rows keep 2 um from every macro, and row pieces under 14 um,
-# which could hold no tap, are dropped.
+# The outline was fixed at RTL freeze (commit f4e2ff2): a 1.6:1 core sized so
+# that cells (flops at their scan size), taps and macros of that netlist fill
+# 52% of it, with a 1.08 um margin (four rows) for the pins. slice_outline.py
+# derived it from that netlist, and a new synthesis no longer moves it.
+export DIE_AREA = 0 0 68.634 108.54
+export CORE_AREA = 1.08 1.08 67.554 107.46
 export SLICE_UTILIZATION = 0.52
 export SLICE_ASPECT = 1.6
 export SLICE_MARGIN = 1.08
@@ -42,19 +44,6 @@ export SLICE_COLUMN_WIDTH = 16.72
 export SLICE_COLUMN_BOTTOM = 2.0
 export SLICE_COLUMN_TOP = 1.8
 export SLICE_COLUMN_MIDDLE_MIN = 2.0
-
-SLICE_KIT := $(FLOW_HOME)/platforms/asap7
-SLICE_OUTLINE = python3 $(SLICE_ROOT)/flow/scripts/slice_outline.py \
-  --netlist $(SYNTH_NETLIST_FILES) \
-  --lef $(SLICE_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(SLICE_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $(SLICE_KIT)/lef/fakeregfile_128x64.lef $(SLICE_KIT)/lef/fakeram_256x64.lef \
-  --utilization $(SLICE_UTILIZATION) --aspect $(SLICE_ASPECT) --margin $(SLICE_MARGIN) \
-  --tap-distance $(SLICE_TAP_DISTANCE) --tap-width 0.108 \
-  --column-width $(SLICE_COLUMN_WIDTH) --halo $(MACRO_ROWS_HALO_X)
-ifeq ($(origin CORE_AREA), undefined)
-export DIE_AREA := $(shell $(SLICE_OUTLINE) die)
-export CORE_AREA := $(shell $(SLICE_OUTLINE) core)
-endif
 
 export FOOTPRINT_TCL = $(SLICE_ROOT)/flow/scripts/slice_floorplan.tcl
 export TAPCELL_TCL = $(SLICE_ROOT)/flow/scripts/slice_tapcell.tcl
@@ -84,7 +73,14 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(SLICE_ROOT)/flow/scripts/slice_cts.tcl
 export SLICE_CTS_OPTIONS = $(SLICE_ROOT)/tools/slice_cts.tcl
 export SLICE_CLOCK_SKEW = 40
-export SLICE_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+export SLICE_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+
+# LVT clock buffers, as at the top. With RVT ones the slice's own latency fell
+# from 235 ps at SS to 125 ps at FF while the top's LVT tree fell from 150 to
+# 93 ps, so a top tree balanced at SS clocked its registers 19 ps after the
+# slices' at FF.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+  BUFx24_ASAP7_75t_L
 export SLICE_MACRO_CLOCK_AHEAD = 10
 
 # Repair after the tree
@@ -98,6 +94,7 @@ export SLICE_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_ROOT)/flow/scripts/slice_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_ROOT)/flow/scripts/route_check.tcl
 export SLICE_PIN_FACE_BLOCK = 0.15
 export PRE_DETAIL_ROUTE_TCL = $(SLICE_ROOT)/flow/scripts/slice_fill.tcl
 

@@ -24,10 +24,11 @@ TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_CONFIG) $(TOP_SLICE_LEF) $(TOP_SLICE
   $(TOP_SLICE_LIB_FAST) flow/scripts/top_floorplan.py flow/scripts/top_floorplan.tcl \
   flow/scripts/top_tapcell.tcl flow/scripts/top_pdn.tcl flow/scripts/scan_swap.tcl
 TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) flow/scripts/scan_stitch.tcl \
-  flow/scripts/top_place_repair.tcl flow/scripts/top_timing.tcl
+  flow/scripts/top_place_repair.tcl flow/scripts/top_timing.tcl flow/scripts/dead_cells.tcl
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_SDC) flow/scripts/top_cts.tcl \
-  flow/scripts/top_repair.tcl tools/top_cts.tcl
-TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) flow/scripts/top_route.tcl flow/scripts/top_final.tcl
+  flow/scripts/top_repair.tcl tools/top_cts.tcl flow/scripts/dead_cells.tcl
+TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) flow/scripts/top_route.tcl flow/scripts/top_final.tcl \
+  flow/scripts/route_check.tcl flow/scripts/dead_cells.tcl
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) flow/scripts/top_fill.tcl
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) flow/scripts/top_final.tcl
 TOP_GDS_INPUTS = $(TOP_WORK)/final.def $(TOP_SLICE_GDS)

@@ -102,4 +102,5 @@ export HOLD_SLACK_MARGIN = 10
 # Global routing repairs on its own parasitics. ASAP7 has no antenna rules,
 # so the antenna steps only check. Fill cells close every row.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/scripts/top_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/scripts/route_check.tcl
 export POST_FILLCELL_TCL = $(TOP_ROOT)/flow/scripts/top_fill.tcl

@@ -7,8 +7,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stripe [expr {round($::env(SCAN_STRIPE) * $dbu)}]
 
-# Removes the tie cells and buffers that drive only a net that nothing reads
-# any more, from that net backwards.
+source [file join [file dirname [info script]] dead_cells.tcl]
+remove_dead_buffers "global placement"
+
+# Removes the tie cells, buffers and inverters that drive only a net that
+# nothing reads any more, from that net backwards. Placement's rebuffering
+# leaves pairs of inverters on some scan inputs.
 proc remove_dead_drivers {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set drivers {}
@@ -23,11 +27,11 @@ proc remove_dead_drivers {net} {
     }
     set driver [lindex $drivers 0]
     set master [[$driver getMaster] getName]
-    if {![string match TIE* $master] && ![string match BUF* $master]} {
+    if {![regexp {^(TIE|BUF|HB|INV)} $master]} {
       return
     }
     set next "NULL"
-    if {[string match BUF* $master]} {
+    if {![string match TIE* $master]} {
       set next [[$driver findITerm A] getNet]
     }
     odb::dbInst_destroy $driver
@@ -100,8 +104,12 @@ foreach index $chains {
 
   foreach inst $part {
     set si [$inst findITerm SI]
+    set old [$si getNet]
     $si disconnect
     $si connect $previous
+    if {$old ne "NULL"} {
+      remove_dead_drivers $old
+    }
     set previous [[$inst findITerm QN] getNet]
   }
 
@@ -130,3 +138,5 @@ foreach index $chains {
     utl::warn FLW 941 "scan chain $index holds [llength $part] flops, over $::env(SCAN_MAX_LENGTH)"
   }
 }
+
+check_dead_cells "the scan stitch"

@@ -137,6 +137,9 @@ estimate_parasitics -placement
 
 # Repair
 repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+source [file join [file dirname [info script]] dead_cells.tcl]
+remove_dead_buffers "the repair after the tree"
+check_dead_cells "the repair after the tree"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -21,6 +21,9 @@ puts [format "before repair: setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -
 
 # Setup and hold, with the margins of the configuration
 repair_timing_helper
+source [file join [file dirname [info script]] dead_cells.tcl]
+remove_dead_buffers "the repair after the tree"
+check_dead_cells "the repair after the tree"
 
 # Legalize
 detailed_placement

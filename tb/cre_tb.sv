@@ -448,6 +448,35 @@ module cre_tb;
     end
   end
 
+  // AXI4-Lite readies at the pins
+  // The lite reset, a clk register, forces the readies low, and the
+  // constraints carry a false path from clk to these pins. No lite_clk edge
+  // may therefore meet such a change. A ready that changes at a clk edge
+  // without a lite_clk edge must find the next lite_clk edge missing too, so
+  // lite_clk is stopped. At a lite_clk edge a ready may fall only when that
+  // edge takes a transfer on its channel, and rise only when it takes the
+  // response (B for the write channels, R for the read channel).
+  logic [2:0] lite_readies;
+  logic [2:0] lite_valids;
+  logic [2:0] lite_responses;
+
+  assign lite_readies = {s_axil_awready, s_axil_wready, s_axil_arready};
+  assign lite_valids = {s_axil_awvalid, s_axil_wvalid, s_axil_arvalid};
+  assign lite_responses = {{2{s_axil_bvalid & s_axil_bready}}, s_axil_rvalid & s_axil_rready};
+
+  // Sampled at falling edges of clk, two samples back: the readies changed
+  // and lite_clk rose at the clk edge between those samples, the valids and
+  // responses stood before it, and the newest sample shows the lite_clk edge
+  // after it.
+  lite_ready_quiet: assert property (@(negedge clk) disable iff (!armed)
+      $past(lite_readies) != $past(lite_readies, 2)
+      |-> ($past(lite_edges) != $past(lite_edges, 2)
+           ? (($past(lite_readies, 2) & ~$past(lite_readies) & ~$past(lite_valids, 2))
+              | (~$past(lite_readies, 2) & $past(lite_readies) & ~$past(lite_responses, 2))) == 3'b000
+           : lite_edges == $past(lite_edges)))
+    else fail($sformatf("lite_ready_quiet: an AXI4-Lite ready changed where lite_clk can sample it, aw w ar now %b",
+                        lite_readies));
+
   // watchdog
   localparam int IDLE_LIMIT = 30000;
 

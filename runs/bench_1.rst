@@ -1,0 +1,76 @@
+===========================================
+Testbench for closure and the ECO revision
+===========================================
+
+This record keeps the testbench changes made for closure and for the ECO
+revision, the runs that checked them and what failed on the way. Runs by
+hand used Verilator with the sign-off command's build options, and the
+four-state simulator through ``make xcheck``.
+
+AXI4-Lite readies and their false path
+======================================
+
+The constraints of the top carry a false path from ``clk`` to the AXI4-Lite
+ready pins. The readies are ``clk_lite`` registers, and the lite reset
+(stage 4 of the release chain, a ``clk`` register) forces them low at the
+pins. The false path holds only if no ``lite_clk`` edge samples a change
+that the lite reset makes. From the RTL of the clock and reset unit and of
+the registers, such a change comes in two places:
+
+* The lite reset falls one ``clk`` edge after the synchronized reset. The
+  synchronized reset already closes the ``lite_clk`` gate, so that edge has
+  no ``lite_clk`` edge and neither has the next. If the previous ``clk``
+  edge had one, it was the last before the stop.
+* On release the readies rise at the ``clk_lite`` edge after the lite reset
+  ends, two ``clk`` cycles before ``lite_clk`` starts.
+
+Every other change of a ready comes from a ``clk_lite`` edge on which
+``lite_clk`` also rises: a ready falls when that edge takes a transfer on
+its channel and rises when it takes the response (B for the write
+channels, R for the read channel).
+
+The bench checks this with the concurrent assertion ``lite_ready_quiet``
+(``cre_tb.lite_ready_quiet`` in ``tb/cre_tb.sv``), active in every run from
+the first reset on. It samples the readies, the valids, the responses and a
+count of ``lite_clk`` edges at each falling edge of ``clk``. When a ready
+changed at a ``clk`` edge without a ``lite_clk`` edge, the next ``clk`` edge
+must have none either. When it changed at a ``lite_clk`` edge, a fall needs
+the channel's valid and a rise the channel's response before that edge.
+
+All twelve runs pass with it. An instrumented copy of the bench (in
+``/tmp``, not committed) counted the changes that the assertion judged:
+
+=====================  ==========================  =====================
+run                    changes at lite_clk edges   changes while stopped
+=====================  ==========================  =====================
+``test=reset``         609                         100
+``test=regs``          497                         1
+``test=backpressure``  75                          1
+``test=workload``      75                          1
+=====================  ==========================  =====================
+
+The assertion was seen to fail on three copies of the RTL in ``/tmp``:
+
+==============================================  ========  ======================================
+change in the copy                              run       result
+==============================================  ========  ======================================
+``lite_clk`` gate enable without the            reset     25 ``lite_ready_quiet`` errors, and
+synchronized reset (``port_en_q & rst_lite_n``)           no transfer held through a reset
+readies also forced by the slice reset, which   reset,    1 ``lite_ready_quiet`` error at the
+rises at the first ``lite_clk`` edge            regs,     first reset, BENCH FAIL
+                                                workload
+readies also forced by the block reset          reset,    1 ``lite_ready_quiet`` error at the
+delayed by one ``clk`` register, which rises    regs,     first reset, BENCH FAIL
+one ``clk`` cycle before ``lite_clk`` starts    workload
+==============================================  ========  ======================================
+
+The first copy is the case that the comment in the clock and reset unit
+warns of: with the gate open, half of the resets fall on a ``lite_clk``
+edge. It failed the same way in the four-state simulator (25 errors, exit
+1), and ``make xcheck`` passes on the frozen RTL with the assertion in.
+
+.. code-block:: text
+
+   ERROR cycle 933: lite_ready_quiet: an AXI4-Lite ready changed where lite_clk can sample it, aw w ar now 000
+   ERROR cycle 3018: no transfer was held through a reset, so the first-edge rule went unchecked
+   BENCH FAIL: 26 errors

@@ -183,8 +183,16 @@ descriptor for a busy slice             the descriptor stream is held until that
 picture whose tiles complete out of     sums are kept per picture bit; results leave in
 order                                   picture order
 configuration write while busy          held in ``CAND_SET`` and taken between pictures
-two slices' log rows in one cycle       round robin from the slice after the last served
+log rows of several slices in one       round robin from the slice after the last served.
+cycle                                   Reset makes slice 0 the last served, so slice 1
+                                        goes first. Only a row that is taken moves the
+                                        pointer, to that row's slice
 totals of several slices in one cycle   round robin from the slice after the last served
 write of ``CONTROL`` and a counter      the counter clears; the event of that cycle is lost
 event in one cycle
 ======================================  ===================================================
+
+The log merge takes one row per cycle while ``m_log`` has room. When all six
+slices offer rows from the first cycle after a reset on, ``m_log`` carries
+them from slices 1, 2, 3, 4, 5, 0, 1 and so on, and rows of one slice keep
+their order.

@@ -368,6 +368,43 @@ class Slice:
         return result
 
 
+# CTU log merge
+
+class LogMerge:
+    """Round robin of the slices' CTU rows onto m_log, one row per cycle.
+
+    The slice after the last served goes first. Reset counts slice 0 as the
+    last served, so slice 1 goes first. The pointer moves only when a row is
+    taken.
+    """
+
+    def __init__(self, nslice=NSLICE):
+        self.nslice = nslice
+        self.last = 0
+
+    def reset(self):
+        self.last = 0
+
+    def pick(self, pending):
+        """Slice whose row is taken when the slices in pending offer rows, or None."""
+        for step in range(1, self.nslice + 1):
+            candidate = (self.last + step) % self.nslice
+            if candidate in pending:
+                self.last = candidate
+                return candidate
+        return None
+
+    def drain(self, rows):
+        """Slices in m_log order when every slice k has rows[k] rows waiting at once."""
+        waiting = list(rows)
+        order = []
+        while any(waiting):
+            slice_index = self.pick({k for k in range(self.nslice) if waiting[k]})
+            waiting[slice_index] -= 1
+            order.append(slice_index)
+        return order
+
+
 # Reduction
 
 @dataclass

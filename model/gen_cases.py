@@ -12,7 +12,7 @@ from dataclasses import dataclass, field, replace
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import cre_tables as tables
-from cre_model import NSLICE, Beat, CandidateSet, CreModel, Descriptor
+from cre_model import NSLICE, Beat, CandidateSet, CreModel, Descriptor, LogMerge
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 USED_CONTEXTS = tables.check_tables()
@@ -35,6 +35,7 @@ class Run:
     descriptors: list = field(default_factory=list)
     bins: list = field(default_factory=lambda: [[] for _ in range(NSLICE)])
     cand_writes: list = field(default_factory=list)
+    merge_rows: int = 0
 
     def picture(self, number, slices, tiles_of, rng=None, tiles_field=None):
         """Add one picture: a descriptor per slice entry and that slice's tile of bins."""
@@ -453,9 +454,20 @@ def run_counters(ncand):
 
 def run_reset(ncand):
     rng = random.Random(1109)
-    run = Run("reset", "short traffic replayed after a reset in mid-traffic")
+    run = Run("reset", "short traffic replayed after a reset in mid-traffic, each tile opening with four "
+                       "CTUs of one coded beat")
     sources = [ContextSource(random.Random(rng.getrandbits(32))) for _ in range(NSLICE)]
-    run.picture(0x0400, list(range(NSLICE)), lambda k, _: traffic_tile(sources[k], 40, 5, 15))
+
+    # The bench holds the bins until every slice has loaded its contexts, so
+    # the four one-beat CTUs of all six slices reach the log merge together.
+    run.merge_rows = 4
+
+    def tile(k, _):
+        opening = without_stalls([sources[k].coded_beat() for _ in range(run.merge_rows)])
+        rest = [sources[k].coded_beat() for _ in range(40)]
+        return mark_ctus(opening + rest, [1] * run.merge_rows + ctu_split(rng, 40, 5, 15))
+
+    run.picture(0x0400, list(range(NSLICE)), tile)
     return run
 
 
@@ -509,6 +521,9 @@ def write_run(folder, run, output):
                    output.counters["stalls"][k], output.counters["span_min"][k]]
     counts.append(output.counters["pictures"])
     write_hex(os.path.join(folder, "count.hex"), counts, 8)
+    if run.merge_rows:
+        order = LogMerge().drain([run.merge_rows] * NSLICE)
+        write_hex(os.path.join(folder, "merge.hex"), order, 2)
 
 
 def simulate(run, ncand):
@@ -542,6 +557,8 @@ logK.hex      20      expected CTU-log rows of slice K: bit 77 ``tlast``,
                       bits 76:64 CTU number, bits 63:0 ``m_log_tdata``
 count.hex     8       for each slice ``BINS``, ``TILES``, ``STALLS`` of the
                       base revision and the minimum span, then ``PICTURES``
+merge.hex     2       slice of each of the first ``m_log`` rows after a reset,
+                      when every slice offers its first rows at once
 ============  ======  ========================================================
 
 The minimum span of a slice is the sum over its tiles of the beats from the
@@ -554,6 +571,11 @@ is 100 at the minimum span.
 
 A case that writes ``CAND_SET`` waits for the write response before it offers
 descriptor d. The set applies to the first picture that starts at or after d.
+
+Where a case has ``merge.hex``, the bench offers the bins only once every
+slice has loaded its contexts, so the one-beat CTUs that open each tile reach
+the log merge in one cycle. The file gives the order of the merge's round
+robin from its reset value.
 
 Runs
 ----

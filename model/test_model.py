@@ -10,8 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import cre_tables as tables
 import gen_cases
-from cre_model import (MAX32, Beat, CandidateSet, CreModel, Descriptor, InitEngine, PictureResult, Reduction,
-                       Slice, StatePipeline, count_stalls, init_state, sequential_states, split_tiles)
+from cre_model import (MAX32, Beat, CandidateSet, CreModel, Descriptor, InitEngine, LogMerge, PictureResult,
+                       Reduction, Slice, StatePipeline, count_stalls, init_state, sequential_states, split_tiles)
 
 NCAND = 16
 
@@ -182,6 +182,34 @@ class ReductionTest(unittest.TestCase):
         self.assertEqual(len(beats), 5)
         self.assertEqual(beats[0], 0x1234 | (0 << 16) | (100 << 32) | (16 << 64))
         self.assertEqual(beats[4] >> 96, 115)
+
+
+class LogMergeTest(unittest.TestCase):
+
+    def test_reset_value(self):
+        self.assertEqual(LogMerge().pick({0, 1, 2, 3, 4, 5}), 1)
+        self.assertEqual(LogMerge().drain([2] * 6), [1, 2, 3, 4, 5, 0] * 2)
+        self.assertEqual(LogMerge().drain([1, 0, 2, 0, 0, 1]), [2, 5, 0, 2])
+
+    def test_pointer_moves_on_a_taken_row(self):
+        merge = LogMerge()
+        self.assertIsNone(merge.pick(set()))
+        self.assertEqual(merge.last, 0)
+        self.assertEqual(merge.pick({3, 5}), 3)
+        self.assertEqual(merge.pick({0, 3}), 0)
+        self.assertEqual(merge.pick({0, 5}), 5)
+        self.assertEqual(merge.pick({5}), 5)
+        merge.reset()
+        self.assertEqual(merge.pick({0, 5}), 5)
+
+    def test_reset_case_opens_together(self):
+        run = gen_cases.run_reset(NCAND)
+        self.assertEqual(run.merge_rows, 4)
+        for k in range(6):
+            opening = run.bins[k][:run.merge_rows]
+            self.assertTrue(all(beat.coded and beat.tuser and not beat.tlast for beat in opening))
+            self.assertEqual(count_stalls(opening), 0)
+            self.assertFalse(run.bins[k][run.merge_rows].ctu_end and run.bins[k][run.merge_rows + 1].ctu_end)
 
 
 class GeneratorTest(unittest.TestCase):

@@ -74,3 +74,40 @@ edge. It failed the same way in the four-state simulator (25 errors, exit
    ERROR cycle 933: lite_ready_quiet: an AXI4-Lite ready changed where lite_clk can sample it, aw w ar now 000
    ERROR cycle 3018: no transfer was held through a reset, so the first-edge rule went unchecked
    BENCH FAIL: 26 errors
+
+Log merge order after reset
+===========================
+
+The log merge keeps the slice it served last and takes the next row from
+the slice after it. Its reset value is slice 0, so slice 1 goes first, and
+the pointer moves only when a row is taken. The interface document now
+states this where requests meet, the model has it as ``LogMerge``, and the
+``reset`` case gives the expected order in ``merge.hex``.
+
+For the test, each tile of the ``reset`` case opens with four CTUs of one
+coded beat, without stalls, in every slice. In the ``reset`` run the bench
+offers the bins only 400 cycles after the last descriptor is taken, when
+every slice has loaded its contexts, so all six slices send their first
+rows to the merge in one cycle. The first 24 rows must then come from slices
+1, 2, 3, 4, 5, 0 and so on. The run checks this after the first reset, after
+the resets during register transfers and after the clean reset. Before the
+clean reset the case runs in full, and the bench requires that its last row
+did not come from slice 0, since the check would be blind to a pointer that
+the reset left alone. In the passing run that row came from slice 3.
+
+The check was seen to fail on two copies of the merge in ``/tmp``:
+
+=====================================  ============================================================
+change in the copy                     result of ``test=reset``
+=====================================  ============================================================
+pointer resets to slice 5              ``m_log row 0 after reset from slice 0, expected slice 1``,
+                                       BENCH FAIL
+pointer without reset                  passes the first two checks, then
+                                       ``m_log row 0 after reset from slice 4, expected slice 1``
+                                       after the clean reset, BENCH FAIL
+=====================================  ============================================================
+
+The second copy passed a first version of the run, in which the replay after
+the clean reset followed the resets during transfers with no traffic in
+between, so the pointer was at 0 already. That is why the case now runs in
+full before the clean reset.

@@ -164,6 +164,7 @@ module cre_tb;
 
   // traffic state
   bit source_run = 0;
+  bit hold_bins = 0;
   bit stop_traffic = 0;
   bit traffic_active = 0;
   bit desc_running = 0;
@@ -289,6 +290,7 @@ module cre_tb;
 
   // scoreboard
   logic rewind = 0;
+  logic merge_arm = 0;
   logic judge;
 
   assign judge = first_reset_done && !in_reset_window;
@@ -301,6 +303,7 @@ module cre_tb;
     .drive_clk         (drive_clk),
     .judge             (judge),
     .rewind            (rewind),
+    .merge_arm         (merge_arm),
     .res_ready_percent (res_ready_percent),
     .res_pause_period  (res_pause_period),
     .res_pause_cycles  (res_pause_cycles),
@@ -722,12 +725,33 @@ module cre_tb;
   task automatic start_traffic();
     stop_traffic = 0;
     first_desc_cycle = -1;
-    source_run = 1;
+    source_run = !hold_bins;
     traffic_active = 1;
     last_progress = cycle;
     fork
       send_descriptors();
+      if (hold_bins) begin
+        release_bins();
+      end
     join_none
+  endtask
+
+  // Bins held until every slice has loaded its contexts, which takes 256
+  // cycles from its descriptor, reach all slices' pipelines in one cycle, so
+  // their first CTU rows meet at the log merge.
+  localparam int LOAD_WAIT = 400;
+
+  task automatic release_bins();
+    while (desc_running || desc_sent < desc_count) begin
+      @(posedge drive_clk);
+    end
+    repeat (LOAD_WAIT) @(posedge drive_clk);
+    if (!stop_traffic) begin
+      merge_arm = 1;
+      source_run = 1;
+      @(posedge drive_clk);
+      merge_arm = 0;
+    end
   endtask
 
   task automatic stop_all_traffic();
@@ -1228,9 +1252,13 @@ module cre_tb;
     random_state = seed_for(500);
     check_reset_registers("after the minimum reset");
 
-    // reset in mid-traffic, with register transfers under way
+    // reset in mid-traffic, with register transfers under way, once the
+    // merge order after the first reset has been seen
     start_traffic();
     target = (u_score.rows_expected() + 1) / 2;
+    if (target <= u_score.merge_expected) begin
+      target = u_score.merge_expected + 1;
+    end
     while (u_score.rows_seen() < target) begin
       @(negedge clk);
     end
@@ -1253,7 +1281,8 @@ module cre_tb;
     @(negedge clk);
     @(posedge drive_clk);
     rewind = 0;
-    note($sformatf("reset in mid-traffic after %0d of %0d log rows", target, u_score.rows_expected()));
+    note($sformatf("reset in mid-traffic after %0d of %0d log rows, the last seen from slice %0d", target,
+                   u_score.rows_expected(), u_score.last_log_slice));
     if (read_done && u_lite.read_epoch == u_lite.epoch && data != 0) begin
       fail($sformatf("BINS[0] read after the reset returned %0d", data));
     end
@@ -1278,6 +1307,19 @@ module cre_tb;
       fail("no transfer was held through a reset, so the first-edge rule went unchecked");
     end
 
+    // The case in full, which leaves the merge pointer on the slice of its
+    // last row. A pointer that stood at its reset value would make the order
+    // check after the next reset blind.
+    run_case(0);
+    note($sformatf("the last m_log row before the clean reset came from slice %0d", u_score.last_log_slice));
+    if (u_score.last_log_slice == 0) begin
+      fail("the merge pointer stands at its reset value before the clean reset");
+    end
+    rewind = 1;
+    @(negedge clk);
+    @(posedge drive_clk);
+    rewind = 0;
+
     // a clean reset, a read in the first lite_clk cycle, then the case again
     fork
       begin
@@ -1298,6 +1340,9 @@ module cre_tb;
     set_pending = 0;
     active_expected = CAND_RESET;
     run_case(0);
+    if (u_score.merge_passes != 3) begin
+      fail($sformatf("the merge order after reset was seen in full %0d times, expected 3", u_score.merge_passes));
+    end
   endtask
 
   // main
@@ -1338,6 +1383,7 @@ module cre_tb;
       end
       "reset": begin
         lite_skew_percent = 30;
+        hold_bins = 1;
       end
       "logfull": begin
         log_ready_percent = 10;

@@ -1,5 +1,6 @@
 // Takes m_res and m_log with random or no holds and compares them with the
-// case's res.hex and logK.hex.
+// case's res.hex and logK.hex, and the slice order of the first rows after
+// each arm with merge.hex.
 module cre_tb_scoreboard #(
   parameter int NCAND = 16,
   parameter int NSLICE = 6,
@@ -10,6 +11,7 @@ module cre_tb_scoreboard #(
   input  logic         drive_clk,
   input  logic         judge,
   input  logic         rewind,
+  input  logic         merge_arm,
   input  int           res_ready_percent,
   input  int           res_pause_period,
   input  int           res_pause_cycles,
@@ -37,6 +39,11 @@ module cre_tb_scoreboard #(
   int log_expected [NSLICE];
   int log_seen [NSLICE];
   int log_last_cycle [NSLICE];
+  int last_log_slice = -1;
+  logic [7:0] merge_mem [64];
+  int merge_expected = 0;
+  int merge_seen = 0;
+  int merge_passes = 0;
   bit overflow_expected = 0;
   int mismatches = 0;
   logic [31:0] random_state;
@@ -67,6 +74,16 @@ module cre_tb_scoreboard #(
         end
       end
     end
+    path = case_file("merge.hex");
+    if (file_exists(path)) begin
+      $readmemh(path, merge_mem);
+      merge_expected = int'(merge_mem[0]);
+      if (merge_expected >= 64) begin
+        fail($sformatf("%s holds %0d rows, more than the bench takes", path, merge_expected));
+        merge_expected = 63;
+      end
+    end
+    merge_seen = merge_expected;
     for (int k = 0; k < NSLICE; k++) begin
       path = case_file($sformatf("log%0d.hex", k));
       if (file_exists(path)) begin
@@ -171,8 +188,25 @@ module cre_tb_scoreboard #(
         end
         log_seen[slice]++;
         log_last_cycle[slice] = cycle;
+        last_log_slice = slice;
+      end
+
+      // slice order of the merge's round robin from its reset value
+      if (merge_seen < merge_expected) begin
+        if (slice != int'(merge_mem[1 + merge_seen])) begin
+          mismatch($sformatf("m_log row %0d after reset from slice %0d, expected slice %0d by the round robin",
+                             merge_seen, slice, merge_mem[1 + merge_seen]));
+        end
+        merge_seen++;
+        if (merge_seen == merge_expected) begin
+          merge_passes++;
+        end
       end
     end
+  end
+
+  always @(posedge merge_arm) begin
+    merge_seen = 0;
   end
 
 endmodule

@@ -1,0 +1,2 @@
+# cre_slice, base revision
+design = "designs/cre_slice.json"

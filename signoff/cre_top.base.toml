@@ -1,0 +1,2 @@
+# cre_top, base revision
+design = "design.json"

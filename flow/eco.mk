@@ -95,10 +95,16 @@ eco-slice-equiv: $(ECO_SLICE_NETLIST)
 	SYNTH_SOURCES="$(ECO_SLICE_RTL)" EQUIV_CLOCKS=clk EQUIV_CONSTANTS=scan_en=0 \
 	  $(EQUIV_RUN) $(ECO_SLICE_WORK)/equiv cre_slice $< $(ECO_SLICE_WORK)/synth/stages
 
-# Sign-off groups of the ECO revision that need only the sources
+# Sign-off groups of the ECO revision that need only the sources. Without the
+# variant's include a configuration would judge the base sources under the
+# ECO's name, so that stops the target.
 ECO_FUNCTION_CHECKS ?= lock,design,bench
 
 function-eco: $(ECO_SRC_FILES)
+	@for level in cre_slice cre_top; do \
+	  grep -q -F '"signoff/'$$level'.$$variant.toml"' signoff/$$level.toml \
+	    || { echo "function-eco: signoff/$$level.toml does not include signoff/$$level.\$$variant.toml"; exit 1; }; \
+	done
 	$(SIGNOFF) run signoff/cre_slice.toml -D variant=eco -D work=$(ECO_WORK) --only $(ECO_FUNCTION_CHECKS) \
 	  -j $(SIGNOFF_CORES) --out build/signoff/function-eco-slice
 	$(SIGNOFF) run signoff/cre_top.toml -D variant=eco -D work=$(ECO_WORK) --only $(ECO_FUNCTION_CHECKS) \

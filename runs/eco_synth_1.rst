@@ -203,3 +203,7 @@ Not run or open
   ``state_q`` through the inverter and AO332 into ``rdata_q`` is short, and
   the bank word keeps one cell to ``rdata_q``.
 * Coverage and mutants were not run on the patched RTL.
+* ``make function-eco`` runs the same three checks on both levels. It stops
+  while ``signoff/cre_slice.toml`` or ``signoff/cre_top.toml`` lacks the
+  variant's include, since the ECO's name would then stand on the base
+  sources, and it did stop so on the configurations of this commit.

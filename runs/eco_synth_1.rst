@@ -156,8 +156,9 @@ The estimate of the requirements (about 130 gates) and of the record *Choice
 of NCAND* (about 132) counted one cell a bit. Each bit takes two, because a
 flip-flop of the kit gives only its inverted output, so either ``state_q``
 or the bank word needs an inverter, or the bank select an inverting cell, in
-every bit. One hand mapping (AOI32 in place of each AO32 and a new AOI22 on
-``state_q``'s inverted output) has the same count and was not tried.
+every bit. A hand mapping with an AOI32 in place of each AO32 and a new
+AOI22 that takes ``state_q``'s inverted output would add 137 cells, since
+the bank selects then need no gating. It was not tried.
 
 The stall goes with no new cell. In the base netlist the stall term is
 the OR5 ``_14860_``, whose inputs C and D are the inverted outputs of

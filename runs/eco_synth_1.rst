@@ -124,7 +124,7 @@ differs                        2,265        4,141
 =============================  ===========  ===========
 
 In the slice these are mostly the cost lookups and the accumulators (for
-example 1,837 added cells lead to ``u_state_loop.cost_q``), which the patch
+example 1,844 added cells lead to ``u_state_loop.cost_q`` alone), which the patch
 does not touch. A layout ECO therefore cannot take the resynthesized
 netlist. It has to add the patch's logic to the routed base netlist, and the
 cones of the changed registers give that logic:
@@ -180,8 +180,8 @@ against the patched RTL, with ``scan_en`` held at 0 and ``scan_out``
 compared as the RTL's constant: equivalent, exit 0. The same proof of the
 base netlist against the patched RTL fails (exit 1). Its first difference is
 at ``stat_stalls[0]``, and the 112 ``rdata_q`` bits rest on the eight select
-registers that the base lacks, so the proof sees both halves of the patch. The top's patched netlist was not
-proved.
+registers that the base lacks, so the proof sees both halves of the patch.
+The top's patched netlist was not proved.
 
 The comparison script fails, as it should, on a cone pattern that matches
 no register, on a netlist line that it does not read (an ``assign`` added to
@@ -207,4 +207,5 @@ Not run or open
 * ``make function-eco`` runs the same three checks on both levels. It stops
   while ``signoff/cre_slice.toml`` or ``signoff/cre_top.toml`` lacks the
   variant's include, since the ECO's name would then stand on the base
-  sources, and it did stop so on the configurations of this commit.
+  sources. It did stop so on the two configurations as they stood when this
+  record was written.

@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 8
 include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk
+include flow/eco.mk
 include tests/sim.mk
 include tests/unit.mk
 include flow/targets.mk
@@ -41,7 +42,7 @@ function-top:
 
 # The test command of the repository
 ci:
-	scripts/run_steps.sh model-test cases-check unit xcheck function-slice function-top ci-slice-place \
+	scripts/run_steps.sh model-test cases-check unit xcheck function-slice function-top function-eco ci-slice-place \
 	  slice-check slice-early top-early scan-shift
 
 # Every level from the sources to GDS, the whole sign-off of each, and the

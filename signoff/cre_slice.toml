@@ -1,6 +1,5 @@
-include = ["signoff/cre_slice.limits.toml"]
+include = ["signoff/cre_slice.limits.toml", "signoff/cre_slice.$variant.toml"]
 name = "cre_slice-$variant"
-design = "designs/cre_slice.json"
 
 # The ECO variant builds under build/eco: -D variant=eco -D work=build/eco
 [vars]

@@ -1,6 +1,5 @@
-include = ["signoff/cre_top.limits.toml"]
+include = ["signoff/cre_top.limits.toml", "signoff/cre_top.$variant.toml"]
 name = "cre_top-$variant"
-design = "design.json"
 
 # The ECO variant builds under build/eco: -D variant=eco -D work=build/eco
 [vars]

@@ -441,14 +441,28 @@ def run_candset(ncand):
     return run
 
 
+# Tiles a slice in the long part of the counters run, past bit 11 of the
+# 16-bit tile counter, and tiles a picture there (42 rounds of six slices)
+LONG_TILES = 2100
+LONG_ROUNDS = 42
+
+
 def run_counters(ncand):
     rng = random.Random(1108)
-    run = Run("counters", "traffic with stalls and bypass-only beats for the counter checks")
+    run = Run("counters", "traffic with stalls and bypass-only beats for the counter checks, then 2,100 tiles "
+                          "of one coded beat in every slice for the upper bits of the tile counters")
     sources = [ContextSource(random.Random(rng.getrandbits(32)), repeat=0.15, distance_two=0.25)
                for _ in range(NSLICE)]
     for number in (0x0300, 0x0301):
         run.picture(number, list(range(NSLICE)),
                     lambda k, _: traffic_tile(sources[k], 200, 8, 40, 0.08), rng)
+
+    # Every tile needs a context load of 256 cycles, so this part takes about
+    # 2,100 x 262 cycles, with the six slices loading together.
+    for picture in range(LONG_TILES // LONG_ROUNDS):
+        slices = list(range(NSLICE)) * LONG_ROUNDS
+        run.picture(0x0310 + picture, slices,
+                    lambda k, _: [replace(sources[k].coded_beat(), bypass=0, tlast=True)], rng)
     return run
 
 

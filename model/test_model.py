@@ -368,7 +368,10 @@ class BlockTest(unittest.TestCase):
                 trailing += len(tile) - 1 - coded[-1] + coded[0]
             self.assertEqual(output.counters["span_min"][k],
                              len(beats) - trailing + output.counters["stalls"][k])
-        self.assertEqual(output.counters["pictures"], 2)
+        self.assertEqual(output.counters["pictures"], 2 + gen_cases.LONG_TILES // gen_cases.LONG_ROUNDS)
+
+        # the long part takes every slice's tile counter past bit 11
+        self.assertTrue(all(tiles > 1 << 11 for tiles in output.counters["tiles"]))
 
     def test_eco_revision(self):
         run = gen_cases.run_regs(NCAND)

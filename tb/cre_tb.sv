@@ -8,7 +8,7 @@ module cre_tb;
   localparam int NCAND = cre_pkg::NCAND;
   localparam int NSLICE = cre_pkg::NSLICE;
   localparam int NCHAIN = cre_pkg::NCHAIN;
-  localparam int DESC_DEPTH = 1 << 12;
+  localparam int DESC_DEPTH = 1 << 14;
   localparam int CAND_DEPTH = 1 << 10;
 
   // register map
@@ -165,6 +165,7 @@ module cre_tb;
   // traffic state
   bit source_run = 0;
   bit hold_bins = 0;
+  int traffic_epoch = 0;
   bit stop_traffic = 0;
   bit traffic_active = 0;
   bit desc_running = 0;
@@ -723,6 +724,7 @@ module cre_tb;
   endtask
 
   task automatic start_traffic();
+    traffic_epoch++;
     stop_traffic = 0;
     first_desc_cycle = -1;
     source_run = !hold_bins;
@@ -742,11 +744,13 @@ module cre_tb;
   localparam int LOAD_WAIT = 400;
 
   task automatic release_bins();
-    while (desc_running || desc_sent < desc_count) begin
+    int epoch;
+    epoch = traffic_epoch;
+    while ((desc_running || desc_sent < desc_count) && !stop_traffic) begin
       @(posedge drive_clk);
     end
     repeat (LOAD_WAIT) @(posedge drive_clk);
-    if (!stop_traffic) begin
+    if (!stop_traffic && epoch == traffic_epoch) begin
       merge_arm = 1;
       source_run = 1;
       @(posedge drive_clk);
@@ -1294,6 +1298,19 @@ module cre_tb;
       wait_set_taken(16);
     end
     check_reset_registers("after a reset in mid-traffic");
+
+    // reset while the init engine sweeps the contexts for all six slices
+    start_traffic();
+    wait (desc_sent == desc_count && !desc_running);
+    repeat (120) @(posedge drive_clk);
+    stop_all_traffic();
+    pulse_reset(4);
+    wait_reset_over();
+    rewind = 1;
+    @(negedge clk);
+    @(posedge drive_clk);
+    rewind = 0;
+    check_reset_registers("after a reset during the context loads");
 
     // resets over the phases of register transfers
     for (int offset = 0; offset < 16; offset++) begin

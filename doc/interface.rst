@@ -102,7 +102,7 @@ port                   dir    width                  meaning
 ``cfg_clear``          in     1                      one-cycle strobe, clears the counters
 ``stat_bins``          out    32                     context-coded bins retired
 ``stat_span``          out    32                     cycles from first to last retirement, per tile, summed
-``stat_stalls``        out    32                     cycles held by the stall rule
+``stat_stalls``        out    32                     cycles held by the stall rule, 0 in the ECO revision
 ``stat_holds``         out    32                     cycles held by a full log
 ``stat_tiles``         out    16                     tiles whose totals were sent
 ``stat_busy``          out    1                      a tile is loading, running or sending totals
@@ -166,6 +166,34 @@ bits     field            meaning
 13:8     ``busy``         ``stat_busy`` of slices 0 to 5
 31:14    0
 =======  ===============  ============================================
+
+Revisions
+=========
+
+Two revisions are delivered. They have the same ports and registers and
+give the same picture results and CTU rows, and their counters differ only
+in the stall cycles. The ECO revision forwards the write-back of the bin two
+places ahead into ``rdata_q`` and has no stall rule. ``PARAMS.REVISION``
+tells them apart.
+
+=====================================  ===================================  ============================
+item                                   base revision                        ECO revision
+=====================================  ===================================  ============================
+``PARAMS.REVISION`` (bits 23:16)       0                                    1
+stall rule                             as the specification gives it        none
+context-coded bins retired per cycle   one, but for stalls and log holds    one, but for log holds
+``stat_stalls`` (``STALLS[k]``)        cycles held by the stall rule        0
+``stat_span`` (``SPAN[k]``)            includes the stall cycles            has no stall cycles
+results, CTU rows, ``stat_bins``,      the same in both                     the same in both
+``stat_holds``, ``stat_tiles``,
+``PICTURES``
+=====================================  ===================================  ============================
+
+``stat_span`` counts, for each tile, the cycles from the first retirement
+of a context-coded bin to the last, both included. In a tile whose beats
+all carry a context-coded bin, whose input never runs empty and whose
+outputs are never held, ``stat_span`` is ``stat_bins + stat_stalls`` in the
+base revision and ``stat_bins`` in the ECO revision.
 
 Where requests meet
 ===================

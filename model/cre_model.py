@@ -302,7 +302,12 @@ class TileResult:
 
 
 class Slice:
-    """One slice: replays tiles, keeps tile totals, CTU log and counters."""
+    """One slice: replays tiles, keeps tile totals, CTU log and counters.
+
+    Revision 0 counts the stalls of the base rule in ``stalls`` and in the
+    span, revision 1 (the ECO forward) has none. Totals and CTU rows are the
+    same in both.
+    """
 
     def __init__(self, index, ncand, revision=0):
         self.index = index
@@ -403,6 +408,15 @@ class LogMerge:
             waiting[slice_index] -= 1
             order.append(slice_index)
         return order
+
+
+# Throughput figures of the sustained workload
+
+def bin_rates(bins, span, stalls):
+    """(bin_rate_pct, bin_rate_raw_pct) of one slice from its counters, rounded down."""
+    rate = 100 * bins // (span - stalls) if span > stalls else 0
+    raw = 100 * bins // span if span else 0
+    return rate, raw
 
 
 # Reduction
@@ -539,7 +553,8 @@ class CreModel:
     Tiles are fed to the reduction in the order of a rough schedule (context
     load, one beat per cycle plus stalls, totals), so that pictures can
     complete out of order as they do in the design. The outputs do not depend
-    on that schedule.
+    on that schedule. The revision sets the stalls of the slices, and with
+    them the counters and the schedule, but not the results or CTU rows.
     """
 
     def __init__(self, ncand=16, revision=0):

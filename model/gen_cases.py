@@ -12,7 +12,7 @@ from dataclasses import dataclass, field, replace
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import cre_tables as tables
-from cre_model import NSLICE, Beat, CandidateSet, CreModel, Descriptor, LogMerge
+from cre_model import NSLICE, Beat, CandidateSet, CreModel, Descriptor, LogMerge, split_tiles
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 USED_CONTEXTS = tables.check_tables()
@@ -36,6 +36,7 @@ class Run:
     bins: list = field(default_factory=lambda: [[] for _ in range(NSLICE)])
     cand_writes: list = field(default_factory=list)
     merge_rows: int = 0
+    phases: list = field(default_factory=lambda: [0])
 
     def picture(self, number, slices, tiles_of, rng=None, tiles_field=None):
         """Add one picture: a descriptor per slice entry and that slice's tile of bins."""
@@ -56,6 +57,10 @@ class Run:
 
     def write_set(self, cset):
         self.cand_writes.append((len(self.descriptors), cset.word()))
+
+    def new_phase(self):
+        """Start a phase: the bench waits for the block to go idle, checks and clears the counters."""
+        self.phases.append(len(self.descriptors))
 
 
 # Bin sources
@@ -215,11 +220,19 @@ def spaced_lengths(slices, gap, fixed=None):
 
 def run_workload(ncand):
     rng = random.Random(1101)
-    run = Run("workload", "sustained workload, every beat coded, six equal tiles ending together, two pictures")
+    run = Run("workload", "sustained workload, every beat coded, six equal tiles ending together, two pictures, "
+                          "then a picture in which about every third bin reuses the context of the bin two "
+                          "places earlier, with a bin of another context between")
     sources = [ContextSource(random.Random(rng.getrandbits(32))) for _ in range(NSLICE)]
     for number in (0x0010, 0x0011):
         run.picture(number, list(range(NSLICE)),
                     lambda k, _: traffic_tile(sources[k], 2000, 16, 96))
+
+    # The base revision stalls on every such reuse and the ECO revision on none.
+    run.new_phase()
+    reuse = [ContextSource(random.Random(rng.getrandbits(32)), repeat=0.1, distance_two=0.45)
+             for _ in range(NSLICE)]
+    run.picture(0x0012, list(range(NSLICE)), lambda k, _: traffic_tile(reuse[k], 1500, 16, 96))
     return run
 
 
@@ -521,29 +534,66 @@ def write_hex(path, words, digits):
             handle.write(f"{word:0{digits}x}\n")
 
 
-def write_run(folder, run, output):
+def write_run(folder, run, outputs):
+    """Write a run's files from the outputs of its phases."""
     os.makedirs(folder, exist_ok=True)
+    final = outputs[-1]
     write_hex(os.path.join(folder, "desc.hex"), run.descriptors, 16)
     for k in range(NSLICE):
         write_hex(os.path.join(folder, f"bins{k}.hex"), [beat.file_word() for beat in run.bins[k]], 5)
-        write_hex(os.path.join(folder, f"log{k}.hex"), [row.file_word() for row in output.log_rows[k]], 20)
+        write_hex(os.path.join(folder, f"log{k}.hex"), [row.file_word() for row in final.log_rows[k]], 20)
     write_hex(os.path.join(folder, "cand.hex"), [(d << 16) | value for d, value in run.cand_writes], 8)
-    write_hex(os.path.join(folder, "res.hex"), [beat for result in output.result_beats for beat in result], 32)
+    result_beats = [beat for output in outputs for result in output.result_beats for beat in result]
+    write_hex(os.path.join(folder, "res.hex"), result_beats, 32)
     counts = []
-    for k in range(NSLICE):
-        counts += [output.counters["bins"][k], output.counters["tiles"][k],
-                   output.counters["stalls"][k], output.counters["span_min"][k]]
-    counts.append(output.counters["pictures"])
+    bounds = run.phases + [len(run.descriptors)]
+    for phase, output in enumerate(outputs):
+        counts.append(bounds[phase + 1] - bounds[phase])
+        for k in range(NSLICE):
+            counts += [output.counters["bins"][k], output.counters["tiles"][k],
+                       output.counters["stalls"][k], output.counters["span_min"][k]]
+        counts.append(output.counters["pictures"])
     write_hex(os.path.join(folder, "count.hex"), counts, 8)
     if run.merge_rows:
         order = LogMerge().drain([run.merge_rows] * NSLICE)
         write_hex(os.path.join(folder, "merge.hex"), order, 2)
 
 
-def simulate(run, ncand):
-    model = CreModel(ncand, revision=0)
-    beats = [[Beat.from_file_word(beat.file_word()) for beat in run.bins[k]] for k in range(NSLICE)]
-    return model.run(run.descriptors, beats, run.cand_writes)
+def simulate(run, ncand, revision=0):
+    """Outputs of each phase of a run, with the counters cleared between phases."""
+    model = CreModel(ncand, revision)
+    tiles = [split_tiles([Beat.from_file_word(beat.file_word()) for beat in run.bins[k]]) for k in range(NSLICE)]
+    taken = [0] * NSLICE
+    bounds = run.phases + [len(run.descriptors)]
+    outputs = []
+    for phase in range(len(run.phases)):
+        if phase > 0:
+            model.clear_counters()
+        descriptors = run.descriptors[bounds[phase]:bounds[phase + 1]]
+        counts = [0] * NSLICE
+        for word in descriptors:
+            counts[Descriptor.decode(word).slice % NSLICE] += 1
+        bins = [[beat for tile in tiles[k][taken[k]:taken[k] + counts[k]] for beat in tile] for k in range(NSLICE)]
+        taken = [taken[k] + counts[k] for k in range(NSLICE)]
+        writes = [(d - bounds[phase], value) for d, value in run.cand_writes
+                  if bounds[phase] <= d < bounds[phase + 1] or (phase == len(run.phases) - 1 and d >= bounds[-1])]
+        outputs.append(model.run(descriptors, bins, writes))
+    return outputs
+
+
+def check_revisions(run, base, eco):
+    """The ECO revision gives the base's bits and CTU rows, no stall and a span shorter by the stalls."""
+    if [o.result_beats for o in base] != [o.result_beats for o in eco] or base[-1].log_rows != eco[-1].log_rows:
+        raise RuntimeError(f"{run.name}: the revisions differ in results or CTU rows")
+    for phase, (b, e) in enumerate(zip(base, eco)):
+        for name in ("bins", "tiles", "pictures"):
+            if b.counters[name] != e.counters[name]:
+                raise RuntimeError(f"{run.name} phase {phase}: the revisions differ in {name}")
+        if any(e.counters["stalls"]):
+            raise RuntimeError(f"{run.name} phase {phase}: stalls in the ECO revision")
+        for k in range(NSLICE):
+            if e.counters["span_min"][k] != b.counters["span_min"][k] - b.counters["stalls"][k]:
+                raise RuntimeError(f"{run.name} phase {phase}: slice {k} span not shorter by the base stalls")
 
 
 README_HEAD = """\
@@ -569,19 +619,26 @@ cand.hex      8       bits 31:16 descriptor index d, bits 15:0 the value that
 res.hex       32      expected ``m_res`` beats, results in picture order
 logK.hex      20      expected CTU-log rows of slice K: bit 77 ``tlast``,
                       bits 76:64 CTU number, bits 63:0 ``m_log_tdata``
-count.hex     8       for each slice ``BINS``, ``TILES``, ``STALLS`` of the
-                      base revision and the minimum span, then ``PICTURES``
+count.hex     8       for each phase the number of its descriptors, for
+                      each slice ``BINS``, ``TILES``, ``STALLS`` of the base
+                      revision and the minimum span, then ``PICTURES``
 merge.hex     2       slice of each of the first ``m_log`` rows after a reset,
                       when every slice offers its first rows at once
 ============  ======  ========================================================
+
+A run has one phase, or more where the bench waits for the block to go idle,
+checks the counters and clears them before it offers the next descriptors.
+The counters in ``count.hex`` count from the start of their phase.
 
 The minimum span of a slice is the sum over its tiles of the beats from the
 tile's first context-coded bin to its last, and the base-revision stalls. It
 is the ``SPAN`` counter of a run whose input never runs empty and whose
 outputs are never held. For the ECO revision the stalls are 0 and the span is
-smaller by the same amount. Where every beat carries a context-coded bin (as
-in ``workload``), the beats equal ``BINS``, so ``100 * BINS / (SPAN - STALLS)``
-is 100 at the minimum span.
+smaller by the same amount, and the generator checks that the model gives
+exactly that, with the same results and CTU rows, in both revisions. Where
+every beat carries a context-coded bin (as in ``workload``), the beats equal
+``BINS``, so ``100 * BINS / (SPAN - STALLS)`` is 100 at the minimum span, and
+``100 * BINS / SPAN`` is 100 in the ECO revision.
 
 A case that writes ``CAND_SET`` waits for the write response before it offers
 descriptor d. The set applies to the first picture that starts at or after d.
@@ -611,16 +668,17 @@ def main():
     lines = []
     total_beats = 0
     for run in runs:
-        output = simulate(run, ncand)
-        write_run(os.path.join(args.out, run.name), run, output)
+        outputs = simulate(run, ncand)
+        check_revisions(run, outputs, simulate(run, ncand, revision=1))
+        write_run(os.path.join(args.out, run.name), run, outputs)
         beats = sum(len(b) for b in run.bins)
         total_beats += beats
         tiles = len(run.descriptors)
-        pictures = len(output.results)
-        rows = sum(len(r) for r in output.log_rows)
-        stalls = sum(output.counters["stalls"])
-        print(f"{run.name:13s} beats {beats:6d}  tiles {tiles:3d}  pictures {pictures:2d}  "
-              f"results {pictures:2d} ({len(output.result_beats) * (1 + (ncand + 3) // 4)} beats)  "
+        pictures = sum(len(output.results) for output in outputs)
+        rows = sum(len(r) for r in outputs[-1].log_rows)
+        stalls = sum(sum(output.counters["stalls"]) for output in outputs)
+        print(f"{run.name:13s} beats {beats:6d}  tiles {tiles:5d}  pictures {pictures:2d}  "
+              f"results {pictures * (1 + (ncand + 3) // 4):3d} beats  phases {len(outputs)}  "
               f"log rows {rows:5d}  base stalls {stalls:4d}  set writes {len(run.cand_writes)}")
         lines.append(f"``{run.name}``\n    {run.note[0].upper() + run.note[1:]}. {beats} beats, "
                      f"{tiles} tiles, {pictures} picture{'s' if pictures > 1 else ''}.\n")

@@ -11,7 +11,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cre_tables as tables
 import gen_cases
 from cre_model import (MAX32, Beat, CandidateSet, CreModel, Descriptor, InitEngine, LogMerge, PictureResult,
-                       Reduction, Slice, StatePipeline, count_stalls, init_state, sequential_states, split_tiles)
+                       Reduction, Slice, StatePipeline, bin_rates, count_stalls, init_state, sequential_states,
+                       split_tiles)
 
 NCAND = 16
 
@@ -372,6 +373,31 @@ class BlockTest(unittest.TestCase):
 
         # the long part takes every slice's tile counter past bit 11
         self.assertTrue(all(tiles > 1 << 11 for tiles in output.counters["tiles"]))
+
+    def test_sustained_reuse(self):
+        # every beat of the second phase is coded and about every third reuses
+        # the context two places back with another context between
+        run = gen_cases.run_workload(NCAND)
+        self.assertEqual(run.phases, [0, 12])
+        base = gen_cases.simulate(run, NCAND)
+        eco = gen_cases.simulate(run, NCAND, revision=1)
+        gen_cases.check_revisions(run, base, eco)
+        for k in range(6):
+            tile = split_tiles(run.bins[k])[-1]
+            self.assertTrue(all(beat.coded for beat in tile))
+            reuses = sum(1 for i in range(2, len(tile))
+                         if tile[i].ctx == tile[i - 2].ctx and tile[i - 1].ctx != tile[i].ctx)
+            self.assertGreater(reuses, len(tile) // 4)
+            self.assertTrue(any(beat.ctx >= 128 for beat in tile))
+            counters = base[1].counters
+            self.assertEqual(counters["stalls"][k], count_stalls(tile))
+            self.assertEqual(counters["span_min"][k], len(tile) + counters["stalls"][k])
+            rate, raw = bin_rates(counters["bins"][k], counters["span_min"][k], counters["stalls"][k])
+            self.assertEqual(rate, 100)
+            self.assertLess(raw, 100)
+            self.assertEqual(bin_rates(eco[1].counters["bins"][k], eco[1].counters["span_min"][k], 0), (100, 100))
+        self.assertEqual(base[1].counters["tiles"], [1] * 6)
+        self.assertEqual(base[1].counters["pictures"], 1)
 
     def test_eco_revision(self):
         run = gen_cases.run_regs(NCAND)

@@ -111,3 +111,48 @@ The second copy passed a first version of the run, in which the replay after
 the clean reset followed the resets during transfers with no traffic in
 between, so the pointer was at 0 already. That is why the case now runs in
 full before the clean reset.
+
+Revisions and the sustained raw rate
+====================================
+
+The bench takes the revision from the package (``cre_pkg::REVISION``) and
+fails when ``PARAMS.REVISION`` reports another. The model's slices count
+the stalls of the base rule in revision 0 and none in revision 1. The case
+generator now simulates every case in both revisions and stops unless the
+results and CTU rows are the same, the ECO revision has no stall and its
+span is shorter by the base stalls. ``count.hex`` keeps the base figures,
+and the bench takes the stalls as 0 and the span as shorter by them in the
+ECO revision.
+
+The ``workload`` case has a second phase. Between the phases the bench waits
+for the results and for ``STATUS.idle``, checks the counters and clears them.
+The first phase is the workload as before, and it gives ``bin_rate_pct``,
+the power activity and the rate with context loads. In the second phase
+every slice takes one tile of 1,500 beats, each with a context-coded bin, in
+which 35% to 38% of the bins reuse the context of the bin two places
+earlier with a bin of another context between. The input never runs empty
+and no output is held, so ``SPAN`` is exact. The bench prints ``FIGURE
+bin_rate_raw_pct``, the lowest ``100 * BINS / SPAN`` over the slices. It
+requires 100 and no stall in the ECO revision, and below 100 with the
+model's stall count in the base revision. Results and CTU rows are compared
+with the model in both.
+
+Both revisions were run by hand, the ECO revision on a copy of the RTL in
+``/tmp`` with the patch of ``eco/`` applied:
+
+===============================  =========================  ==================
+figure, ``test=workload``        base revision              ECO revision
+===============================  =========================  ==================
+``bin_rate_pct``                 100                        100
+``bin_rate_raw_pct``             78                         100
+second phase, ``STALLS``         347 to 400 a slice         0
+second phase, ``SPAN``           1,847 to 1,900 a slice     1,500
+rate with context loads          80.9%                      88.0%
+cycles                           8,370                      7,668
+===============================  =========================  ==================
+
+All twelve runs pass on both. The ECO checks were seen to fail on two more
+copies. With the stall removed and no forward, the CTU rows and results are
+wrong (612 errors). With the forward and the stall rule both in, ``STALLS``
+and ``SPAN`` miss in every slice, ``bin_rate_raw_pct`` is 78 and the bench
+reports ``bin_rate_raw_pct 78 in the ECO revision, expected 100``.

@@ -8,6 +8,7 @@ module cre_tb;
   localparam int NCAND = cre_pkg::NCAND;
   localparam int NSLICE = cre_pkg::NSLICE;
   localparam int NCHAIN = cre_pkg::NCHAIN;
+  localparam int REVISION = cre_pkg::REVISION;
   localparam int DESC_DEPTH = 1 << 14;
   localparam int CAND_DEPTH = 1 << 10;
 
@@ -143,7 +144,6 @@ module cre_tb;
   int lite_ready_percent = 100;
   int lite_skew_percent = 0;
   int cycle_limit = 400000;
-  int revision = 0;
 
   // reset and lite_clk tracking
   int low_run = 1;
@@ -195,8 +195,11 @@ module cre_tb;
   // case data
   logic [63:0] desc_mem [DESC_DEPTH];
   logic [31:0] cand_mem [CAND_DEPTH];
-  logic [31:0] count_mem [32];
+  localparam int COUNT_W = 4 * NSLICE + 2;
+  logic [31:0] count_mem [4 * COUNT_W + 1];
+  int phases = 1;
   int desc_count = 0;
+  int desc_release = 0;
   int cand_count = 0;
   bit count_loaded = 0;
   bit bad_slice_expected = 0;
@@ -574,9 +577,12 @@ module cre_tb;
     path = case_file("count.hex");
     if (file_exists(path)) begin
       $readmemh(path, count_mem);
-      count_loaded = int'(count_mem[0]) == 4 * NSLICE + 1;
+      phases = int'(count_mem[0]) / COUNT_W;
+      count_loaded = phases >= 1 && phases <= 4 && int'(count_mem[0]) == phases * COUNT_W;
       if (!count_loaded) begin
-        fail($sformatf("%s holds %0d lines, expected %0d", path, count_mem[0], 4 * NSLICE + 1));
+        fail($sformatf("%s holds %0d lines, expected %0d for each of up to 4 phases", path, count_mem[0],
+                       COUNT_W));
+        phases = 1;
       end
     end else begin
       fail($sformatf("case file %s not found", path));
@@ -684,6 +690,9 @@ module cre_tb;
     desc_sent = 0;
     @(posedge drive_clk);
     for (int d = 0; d < desc_count && !stop_traffic; d++) begin
+      while (d >= desc_release && !stop_traffic) begin
+        @(posedge drive_clk);
+      end
       while (cand_next < cand_count && int'(cand_mem[1 + cand_next][31:16]) == d && !stop_traffic) begin
         write_candidate_set(cand_mem[1 + cand_next][15:0]);
         cand_next++;
@@ -726,6 +735,7 @@ module cre_tb;
   task automatic start_traffic();
     traffic_epoch++;
     stop_traffic = 0;
+    desc_release = phases > 1 ? int'(phase_count(0, 0)) : desc_count;
     first_desc_cycle = -1;
     source_run = !hold_bins;
     traffic_active = 1;
@@ -793,9 +803,35 @@ module cre_tb;
     reg_read(ADDR_PICTURES, pictures_read);
   endtask
 
+  // expected counters of a phase, from count.hex
+  function automatic logic [31:0] phase_count(int phase, int index);
+    return count_mem[1 + COUNT_W * phase + index];
+  endfunction
+
+  function automatic logic [31:0] expected_bins(int phase, int slice);
+    return phase_count(phase, 1 + 4 * slice);
+  endfunction
+
+  function automatic logic [31:0] expected_tiles(int phase, int slice);
+    return phase_count(phase, 2 + 4 * slice);
+  endfunction
+
+  function automatic logic [31:0] expected_stalls(int phase, int slice);
+    return phase_count(phase, 3 + 4 * slice);
+  endfunction
+
+  function automatic logic [31:0] expected_span(int phase, int slice);
+    return phase_count(phase, 4 + 4 * slice);
+  endfunction
+
+  function automatic logic [31:0] expected_pictures(int phase);
+    return phase_count(phase, 1 + 4 * NSLICE);
+  endfunction
+
   // STALLS, and SPAN in the workload, are exact only when the inputs never
-  // ran empty and no output was held.
-  task automatic check_counters(input bit exact_span);
+  // ran empty and no output was held. The counts in count.hex are those of
+  // the base revision, and the ECO revision has no stall.
+  task automatic check_counters(input int phase, input bit exact_span);
     bit exact;
     logic [31:0] stalls_base;
     logic [31:0] span_expected;
@@ -804,18 +840,18 @@ module cre_tb;
       return;
     end
     for (int k = 0; k < NSLICE; k++) begin
-      stalls_base = count_mem[3 + 4 * k];
+      stalls_base = expected_stalls(phase, k);
       exact = bin_gap == 0 && res_ready_percent >= 100 && log_ready_percent >= 100 && holds_read[k] == 0;
-      if (bins_read[k] !== count_mem[1 + 4 * k]) begin
-        fail($sformatf("BINS[%0d] %0d, expected %0d", k, bins_read[k], count_mem[1 + 4 * k]));
+      if (bins_read[k] !== expected_bins(phase, k)) begin
+        fail($sformatf("BINS[%0d] %0d, expected %0d", k, bins_read[k], expected_bins(phase, k)));
       end
-      if (tiles_read[k] !== {16'h0, count_mem[2 + 4 * k][15:0]}) begin
-        fail($sformatf("TILES[%0d] %h, expected %0d", k, tiles_read[k], count_mem[2 + 4 * k]));
+      if (tiles_read[k] !== {16'h0, expected_tiles(phase, k)[15:0]}) begin
+        fail($sformatf("TILES[%0d] %h, expected %0d", k, tiles_read[k], expected_tiles(phase, k)));
       end
-      if (revision != 0 && stalls_read[k] != 0) begin
+      if (REVISION != 0 && stalls_read[k] != 0) begin
         fail($sformatf("STALLS[%0d] %0d in the ECO revision", k, stalls_read[k]));
       end
-      if (revision == 0 && exact && stalls_read[k] !== stalls_base) begin
+      if (REVISION == 0 && exact && stalls_read[k] !== stalls_base) begin
         fail($sformatf("STALLS[%0d] %0d, expected %0d", k, stalls_read[k], stalls_base));
       end
       if (64'(span_read[k]) < 64'(bins_read[k]) + 64'(stalls_read[k])) begin
@@ -823,7 +859,7 @@ module cre_tb;
                        stalls_read[k]));
       end
       if (exact_span) begin
-        span_expected = count_mem[4 + 4 * k] - (revision != 0 ? stalls_base : 0);
+        span_expected = expected_span(phase, k) - (REVISION != 0 ? stalls_base : 0);
         if (span_read[k] !== span_expected) begin
           fail($sformatf("SPAN[%0d] %0d, expected %0d", k, span_read[k], span_expected));
         end
@@ -837,9 +873,9 @@ module cre_tb;
       // One tile of coded beats without stalls, fed without gaps, starts with
       // an empty log and ends on its last coded bin, so every cycle of its
       // span retires a bin or is a hold.
-      if (bin_gap == 0 && count_mem[2 + 4 * k] == 1 && stalls_base == 0
-          && bin_beats[k] == int'(count_mem[1 + 4 * k])) begin
-        span_expected = count_mem[4 + 4 * k] + holds_read[k];
+      if (bin_gap == 0 && phases == 1 && expected_tiles(phase, k) == 1 && stalls_base == 0
+          && bin_beats[k] == int'(expected_bins(phase, k))) begin
+        span_expected = expected_span(phase, k) + holds_read[k];
         if (span_read[k] !== span_expected) begin
           fail($sformatf("SPAN[%0d] %0d, expected %0d for %0d bins and HOLDS %0d", k, span_read[k],
                          span_expected, bins_read[k], holds_read[k]));
@@ -848,8 +884,8 @@ module cre_tb;
       note($sformatf("slice %0d: BINS %0d SPAN %0d STALLS %0d HOLDS %0d TILES %0d", k, bins_read[k],
                      span_read[k], stalls_read[k], holds_read[k], tiles_read[k]));
     end
-    if (pictures_read !== count_mem[1 + 4 * NSLICE]) begin
-      fail($sformatf("PICTURES %0d, expected %0d", pictures_read, count_mem[1 + 4 * NSLICE]));
+    if (pictures_read !== expected_pictures(phase)) begin
+      fail($sformatf("PICTURES %0d, expected %0d", pictures_read, expected_pictures(phase)));
     end
   endtask
 
@@ -875,6 +911,24 @@ module cre_tb;
       return 0;
     end
     return int'((100 * longint'(bins_read[k])) / net);
+  endfunction
+
+  function automatic int slice_raw_rate(int k);
+    if (span_read[k] == 0) begin
+      return 0;
+    end
+    return int'((100 * longint'(bins_read[k])) / longint'(span_read[k]));
+  endfunction
+
+  function automatic int min_raw_rate();
+    int rate;
+    rate = slice_raw_rate(0);
+    for (int k = 1; k < NSLICE; k++) begin
+      if (slice_raw_rate(k) < rate) begin
+        rate = slice_raw_rate(k);
+      end
+    end
+    return rate;
   endfunction
 
   function automatic int min_rate();
@@ -925,7 +979,7 @@ module cre_tb;
     if (!set_pending) begin
       expect_reg(ADDR_CAND_ACTIVE, active_expected, "CAND_ACTIVE");
     end
-    check_counters(exact_span);
+    check_counters(phases - 1, exact_span);
 
     // sticky bits clear, counters stay
     bins_before = bins_read[0];
@@ -938,21 +992,68 @@ module cre_tb;
     expect_reg(ADDR_CONTROL, 0, "CONTROL");
   endtask
 
+  // Between phases of a case: the phase's descriptors sent, its results
+  // seen and the block idle, its counters checked, then cleared before the
+  // descriptors of the next phase go out.
+  task automatic finish_phase(input int phase, input bit exact_span);
+    logic [31:0] status;
+    int result_beats;
+    result_beats = 0;
+    for (int p = 0; p <= phase; p++) begin
+      result_beats += int'(expected_pictures(p)) * (1 + NCAND / 4);
+    end
+    while (desc_sent < desc_release || u_score.res_seen < result_beats) begin
+      @(negedge clk);
+    end
+    wait_idle(200, status);
+    check_counters(phase, exact_span);
+  endtask
+
+  task automatic next_phase(input int phase);
+    reg_write(ADDR_CONTROL, 32'h1);
+    check_counters_zero($sformatf("before phase %0d", phase));
+    desc_release += int'(phase_count(phase, 0));
+  endtask
+
   task automatic run_case(input bit exact_span);
     start_traffic();
+    for (int phase = 0; phase < phases - 1; phase++) begin
+      finish_phase(phase, exact_span);
+      next_phase(phase + 1);
+    end
     wait_case_done();
     check_end_state(exact_span);
   endtask
 
   // runs
+  // The workload's first phase gives the rate without stalls and the power
+  // activity. Its second phase reuses a context two places back in about
+  // every third bin, so the base revision must stall as the model counts and
+  // the ECO revision must retire a bin in every cycle of the span.
   task automatic run_workload();
     int figure;
-    run_case(1);
+    int raw;
+    if (phases != 2) begin
+      fail($sformatf("the workload case has %0d phases, expected 2", phases));
+    end
+    start_traffic();
+    finish_phase(0, 1);
     figure = min_rate();
     $display("FIGURE bin_rate_pct %0d", figure);
     report_load_rate();
     if (figure < 100) begin
       fail($sformatf("bin_rate_pct %0d below the goal of 100", figure));
+    end
+    next_phase(1);
+    wait_case_done();
+    check_end_state(1);
+    raw = min_raw_rate();
+    $display("FIGURE bin_rate_raw_pct %0d", raw);
+    if (REVISION != 0 && raw != 100) begin
+      fail($sformatf("bin_rate_raw_pct %0d in the ECO revision, expected 100", raw));
+    end
+    if (REVISION == 0 && raw >= 100) begin
+      fail($sformatf("bin_rate_raw_pct %0d in the base revision, expected below 100", raw));
     end
   endtask
 
@@ -984,7 +1085,7 @@ module cre_tb;
     // a clear with a partial strobe is ignored
     reg_write(ADDR_CONTROL, 32'h1, 4'h1);
     if (count_loaded) begin
-      expect_reg(addr_bins(0), count_mem[1], "BINS[0] after a CONTROL write with wstrb 0x1");
+      expect_reg(addr_bins(0), expected_bins(phases - 1, 0), "BINS[0] after a CONTROL write with wstrb 0x1");
     end
     reg_write(ADDR_CONTROL, 32'h1);
     check_counters_zero("after CONTROL bit 0");
@@ -1137,7 +1238,7 @@ module cre_tb;
     checks = 0;
     for (int k = 0; k < NSLICE; k++) begin
       seen[k] = 0;
-      checked[k] = !count_loaded || count_mem[2 + 4 * k] != 1;
+      checked[k] = !count_loaded || expected_tiles(0, k) != 1;
     end
     for (int reads = 0; reads < 1000; reads++) begin
       read_status(status);
@@ -1438,8 +1539,10 @@ module cre_tb;
     @(posedge drive_clk);
 
     reg_read(ADDR_PARAMS, params);
-    revision = int'(params[23:16]);
-    note($sformatf("PARAMS reports NCAND %0d, revision %0d", NCAND, revision));
+    note($sformatf("PARAMS reports NCAND %0d, revision %0d", params[7:0], params[23:16]));
+    if (params[23:16] != 8'(REVISION)) begin
+      fail($sformatf("PARAMS.REVISION %0d, the package has %0d", params[23:16], REVISION));
+    end
 
     if (errors == 0) begin
       case (test)

@@ -59,3 +59,12 @@ flat-clock: $(FLAT_SEQ_LIBS)
 	@status=0; \
 	$(foreach corner,$(FLAT_CLOCK_CORNERS),$(call flat_session,flat_clock.tcl,func,$(corner),clock_$(corner))) \
 	if [ $$status = 0 ]; then echo "flat-clock PASS"; else echo "flat-clock FAIL"; fi; exit $$status
+
+# The slice's port figures at each corner, from which its minimum input and
+# output delays are derived (a measurement, not a check)
+.PHONY: flat-budget
+flat-budget: $(FLAT_SEQ_LIBS)
+	@mkdir -p $(FLAT_WORK)
+	@status=0; \
+	$(foreach corner,SS FF,$(call flat_session,flat_budget.tcl,func,$(corner),budget_$(corner))) \
+	exit $$status

@@ -28,8 +28,8 @@ TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) flow/scripts/sca
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_SDC) flow/scripts/top_cts.tcl \
   flow/scripts/top_repair.tcl tools/top_cts.tcl flow/scripts/dead_cells.tcl
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) flow/scripts/top_route.tcl flow/scripts/top_final.tcl \
-  flow/scripts/route_check.tcl flow/scripts/dead_cells.tcl
-TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) flow/scripts/top_fill.tcl
+  flow/scripts/top_grt_repair.tcl flow/scripts/dead_cells.tcl
+TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) flow/scripts/top_fill.tcl flow/scripts/top_clock_eco.tcl
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) flow/scripts/top_final.tcl
 TOP_GDS_INPUTS = $(TOP_WORK)/final.def $(TOP_SLICE_GDS)
 

@@ -85,6 +85,11 @@ export PRE_CTS_TCL = $(TOP_ROOT)/flow/scripts/top_cts.tcl
 export TOP_CTS_OPTIONS = $(TOP_ROOT)/tools/top_cts.tcl
 export TOP_CLOCK_SKEW = 30
 
+# Delay in front of each slice clock pin, added on the routed top (see
+# top_clock_eco.tcl)
+export TOP_SLICE_CLOCK_BUFFERS = 2
+export TOP_SLICE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+
 # LVT buffers. With the platform's RVT ones the routed tree put the registers
 # at 551 to 619 ps at SS, against 595 ps for the tree and the slices together.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
@@ -102,5 +107,7 @@ export HOLD_SLACK_MARGIN = 10
 # Global routing repairs on its own parasitics. ASAP7 has no antenna rules,
 # so the antenna steps only check. Fill cells close every row.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/scripts/top_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/scripts/route_check.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/scripts/top_grt_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_ROOT)/flow/scripts/top_clock_eco.tcl
 export POST_FILLCELL_TCL = $(TOP_ROOT)/flow/scripts/top_fill.tcl

@@ -7,6 +7,14 @@
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M6 0.15
 
+# Clock trunks
+# The tree was built on M5's resistance. Left to all layers, its trunks took
+# detours on M2 to M4 through the crowded bands, and the global routes put
+# the top's registers 114 ps later at SS than the tree had, the slice clock
+# pins only 50 ps later. The repair on those routes then padded hold on every
+# path from a slice. The trunks stay on M5 to M7.
+set_routing_layers -signal M2-M7 -clock M5-M7
+
 # M7 over the slices
 # Over a slice M7 is the only layer, and each wire that crosses it steps down
 # to M6 at the slice's edge, between the supply straps. With the views of the

@@ -1,0 +1,22 @@
+# Repair on the global routes: slew, capacitance and setup only
+# The global routes price the top's clock leaves about 90 ps later at SS than
+# the tree and the final extraction do (the slice clock pins about 35 ps), so
+# hold repaired on them padded every path from a slice, with 1,237 to 3,069
+# buffers that the routed layout did not need. Hold is repaired after the tree
+# on the placement's estimate, and any miss left on the extracted wires goes
+# to the hold step on the routed database.
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+source [file join [file dirname [info script]] dead_cells.tcl]
+remove_dead_buffers "the repair on the global routes"
+check_dead_cells "the repair on the global routes"

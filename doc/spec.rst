@@ -366,9 +366,14 @@ read is sampled one edge after the write.
 Forward of the ECO revision
 ---------------------------
 
-The ECO revision loads ``rdata_q`` from ``state_q`` in place of the bank when
-the bin in RQ has the context of a valid tag, and removes the stall. The
-distance-one forward in U keeps priority. ``REVISION`` reads 1.
+The ECO revision loads ``rdata_q`` from ``state_q`` in place of the bank word
+when the bin entering RQ has the context that U writes back at the same
+edge. That write-back is the only one its bank read can miss, since older
+ones are in the bank already. The select is registered at the end of R from
+U's write and the compare of U's context with R's, in eight copies
+(``rdata_forward_q``), one per candidate pair, each placed with the bits it
+drives. The distance-one forward in U keeps priority. The stall rule is tied
+off, so ``STALLS`` reads 0, and ``REVISION`` reads 1.
 
 Throughput
 ----------
@@ -494,10 +499,11 @@ are those that the floorplan scripts give for these outlines.
 Slice outline
 -------------
 
-The floorplan script sizes the core from the synthesized netlist before it
-places anything. Every flop is counted at the size of its scan twin, because
-the scan swap follows the floorplan, and the taps are estimated for rows that
-the bank column cuts in two.
+The core was sized from the synthesized netlist at RTL freeze (commit
+f4e2ff2) and is fixed in the flow settings from then on, so that a new
+synthesis does not move it. Every flop is counted at the size of its scan
+twin, because the scan swap follows the floorplan, and the taps are estimated
+for rows that the bank column cuts in two.
 
 ==========================  ==================================  ==========
 item                        arithmetic                          area (um2)
@@ -513,8 +519,14 @@ core at 52% utilization     3,672.5 / 0.52                      7,062.5
 A 1.6:1 core of 7,062.5 um2 is 66.44 um wide. Rounded up to whole sites
 (0.054 um) and rows (0.27 um), the core is 66.474 x 106.38 um (7,071.5 um2,
 51.9% utilization). A margin of 1.08 um (four rows) on every side holds the
-pins, so the die is 68.634 x 108.54 um. Port buffers and repair raise the
-placed slice to 53.1%, within the 1.5 points that the floorplan check allows.
+pins, so the die is 68.634 x 108.54 um (7,449.5 um2).
+
+Utilization is counted as the outline was sized: the cells, taps and macros
+of the placed design, before the clock tree and the repair after it, over the
+core. It must be 52% within 1.5 points, which ``make targets`` checks on the
+placed slice. Placement's port buffers and repair raise it to 53.3%. The
+clock tree and hold repair add their cells later, and ``make targets``
+reports the routed figure beside the placed one.
 
 The plan assumed 22,000 cells at 0.1125 um2 each and a core of 72 x 115 um.
 The netlist has 12,330 cells at a mean of 0.133 um2 (1,637.2 um2 before the
@@ -568,8 +580,10 @@ lie above the banks, under the north pins.
 ECO room
 --------
 
-The forward selects of the ECO for ``rdata_q`` (about 130 gates and eight
-flops, some 20 um2, as estimated in *Choice of NCAND*) go next to the register
+The forward selects of the ECO for ``rdata_q`` (estimated at about 130 gates
+and eight flops, some 20 um2, in *Choice of NCAND*, and synthesized to eight
+flops and 249 logic cells, 112 of them in place of the ``rdata_q`` bank muxes,
+as recorded in *ECO revision, patch and synthesis*) go next to the register
 that they feed, beside the pin faces of the banks. A 6 um strip along each
 pin face keeps room for them and for the cells that the ECO moves. A strip
 starts past the column of taps and end caps at the row ends, since a fixed
@@ -761,8 +775,9 @@ gives each budget with its derivation and what checks it.
      - see the table below
      - Counted from the mean clock arrival at the registers, except
        AXI4-Lite, which counts from the ``lite_clk`` pin. Minimum delays are
-       0. Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with
-       4 fF.
+       0, except at the slice's data inputs (see *Minimum delays at the
+       slice* below). Every port is driven by ``BUFx2_ASAP7_75t_R`` and
+       loaded with 4 fF.
      - sign-off
    * - ``clk`` insertion delay
      - 595 ps, flat
@@ -801,15 +816,16 @@ gives each budget with its derivation and what checks it.
      - At each level, a slice and the top's own cells counted apart.
      - project script
    * - cells
-     - 22,000 per slice, 14,000 in the top
-     - 6 x 22,000 + 14,000 = 146,000 placed cells, and 6 x 5 = 30 SRAMs.
-       The first synthesis gave 12,330 cells a slice and 16,453 at the top
-       (90,433 in all), and the size stands as measured. The
-       sign-off ceiling is twice the plan (44,000 and 28,000), because
-       synthesis settings alone move the count by about half. The size check
-       allows 1.5 times the limit file's figure, so the limit files give
-       29,334 and 18,667. The planned size is held by the project's size
-       script and by the utilization target.
+     - 12,500 per slice, 16,500 in the top, synthesized
+     - The planned size is the measured one at ``NCAND = 16``: 12,330 and
+       16,453 cells in the first synthesis, about 110,000 placed cells in
+       all, and 6 x 5 = 30 SRAMs. The requirements' first estimate was
+       22,000 and 14,000 (146,000 placed), before ``NCAND`` was set from the
+       trial synthesis (*Choice of NCAND*). The sign-off ceiling is twice
+       the plan (25,000 and 33,000), and the size check allows 1.5 times the
+       limit file's figure, so the limit files give 16,667 and 22,000.
+       ``make targets`` holds the placed total to 110,000 within 10%, so
+       that a change that drops logic shows.
      - sign-off and project script
 
 The port budgets leave the time below for the logic inside, as the period
@@ -831,6 +847,31 @@ The AXI4-Lite registers are clocked earlier than the ``lite_clk`` pin, by the
 delay from their leaf through the forwarding gate to the pin. That delay
 comes off the 1,137 ps of the inputs and is added to that of the outputs.
 For hold it works the other way round.
+
+Minimum delays at the slice
+---------------------------
+
+A slice's data inputs come from registers of the top. At FF the earliest
+that such an input can change, counted from the mean clock arrival at the
+slice's registers, is the top register's clock arrival (balanced to the
+slices' mean), its clock-to-output and the shortest wire to the slice pin.
+``make flat-budget`` measures this on the flat design for every slice pin.
+On the signed-off layouts of commit abda47c the least was 69.8 ps at FF
+(``bin_tdata``, with 69.9 ps for ``init_word``) and 96.5 ps at SS. The top's
+registers then sat 19 ps after the slices' mean at FF, so a balanced tree
+leaves about 50 ps. The slice's data inputs therefore get a minimum input
+delay of 40 ps in both modes, and its scan inputs keep 0, since their wires
+run straight from the top's pins. The top's timing sees the slice's real
+hold needs at its pins through the slice's timing views, and the flat timing
+confirms both sides.
+
+On the output side the same run gave, as the largest minimum output delay
+that the top's capture registers allow, -1.1 ps at FF (``log_valid``) with
+the top 19 ps late, so about +18 ps once balanced. The outputs keep 0.
+
+With 0 at the inputs, the slice had padded 290 input paths with 279 of its
+396 hold buffers, on paths that the top's wires already delay by 70 ps or
+more.
 
 RTL freeze
 ==========

@@ -7,7 +7,10 @@ TARGETS_SLICE_LEF ?= build/cre_slice/views/cre_slice.lef
 TARGETS_LEFS ?= $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeram_256x64.lef
 
+TARGETS_SLICE_PLACED_DEF ?= build/cre_slice/cre_slice_placed.def
+
 .PHONY: targets
-targets:
+targets: $(TARGETS_SLICE_PLACED_DEF)
 	python3 flow/scripts/check_targets.py --slice-def $(TARGETS_SLICE_DEF) --top-def $(TARGETS_TOP_DEF) \
+	  --slice-placed-def $(TARGETS_SLICE_PLACED_DEF) \
 	  --slice-lef $(TARGETS_SLICE_LEF) --lef $(TARGETS_LEFS)

@@ -1,0 +1,472 @@
+# ECO of a routed level, up to the global routes of the changed nets
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_0_base.odb eco_0_base.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set results $::env(RESULTS_DIR)
+
+source $::env(ECO_CHANGES)
+
+# Routing layers as the floorplan set them
+if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(ROUTING_LAYER_ADJUSTMENT)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# Rule check of the base, against which the routed ECO is checked
+drt::check_drc -output_file $::env(REPORTS_DIR)/eco_base_check.rpt
+
+# Where every cell stands before the ECO
+set start {}
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Nets whose pins change, and the cells that the placement must place
+set touched {}
+set placed {}
+
+proc eco_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+proc eco_connect {iterm name} {
+  global touched
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set touched [$old getName] 1
+    $iterm disconnect
+  }
+  $iterm connect [eco_net $name]
+  dict set touched $name 1
+}
+
+global_route -start_incremental
+
+# Scan chains
+# The element after a flop in its chain: the input on its QN net that leads,
+# through buffers and inverters, to the next SI pin or the scan_out port
+proc scan_successor {flop} {
+  set net [[$flop findITerm QN] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+    set hop [[$inst findITerm Y] getNet]
+    while {$hop ne "NULL"} {
+      set next "NULL"
+      foreach load [$hop getITerms] {
+        if {![$load isInputSignal]} continue
+        if {[[$load getMTerm] getName] eq "SI"} {
+          return $iterm
+        }
+        if {[regexp {^(BUF|HB|INV)} [[[$load getInst] getMaster] getName]]} {
+          set next [[[$load getInst] findITerm Y] getNet]
+        }
+      }
+      if {[llength [$hop getBTerms]] && [string match scan_out* [[lindex [$hop getBTerms] 0] getName]]} {
+        return $iterm
+      }
+      set hop $next
+    }
+  }
+  return "NULL"
+}
+
+# Removed registers leave their chains: the successor takes the SI net.
+foreach name $eco_removed_registers {
+  set inst [$block findInst $name]
+  set successor [scan_successor $inst]
+  if {$successor ne "NULL"} {
+    eco_connect $successor [[[$inst findITerm SI] getNet] getName]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+
+# Cells remapped in place
+# The patch gives a combinational cell that drove a changed point alone the
+# cell of the new logic. It keeps its name and place; the placement moves it
+# only where the new cell does not fit.
+foreach item $eco_remapped {
+  lassign $item name master connections
+  set old [$block findInst $name]
+  lassign [$old getLocation] x y
+  set orient [$old getOrient]
+  foreach iterm [$old getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+  odb::dbInst_destroy $old
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach {pin net} $connections {
+    eco_connect [$inst findITerm $pin] $net
+  }
+  dict set placed $name 1
+}
+
+# New cells of the patch
+foreach item $eco_cells {
+  lassign $item name master connections
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  foreach {pin net} $connections {
+    eco_connect [$inst findITerm $pin] $net
+  }
+  dict set placed $name 1
+}
+
+# Rewired points
+foreach item $eco_rewires {
+  lassign $item inst_name pin net
+  if {$inst_name eq "port"} {
+    set bterm [$block findBTerm $pin]
+    set old [$bterm getNet]
+    dict set touched [$old getName] 1
+    $bterm disconnect
+    $bterm connect [eco_net $net]
+    dict set touched $net 1
+  } else {
+    eco_connect [[$block findInst $inst_name] findITerm $pin] $net
+  }
+}
+
+# Location of a cell from the placed cells on its nets, with wide nets left out
+proc eco_centre {inst} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 24} continue
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer eq $inst || ![$peer isPlaced]} continue
+      lassign [$other getAvgXY] found px py
+      if {!$found} continue
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+}
+
+# New registers
+# Each scan flop joins the clock leaf of the nearest register of its clock,
+# takes that register's scan enable, and follows it in its scan chain.
+foreach item $eco_registers {
+  lassign $item name master d_net q_net domain
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> size vt]} {
+    utl::error FLW 970 "new register $name is a $master, which has no scan twin"
+  }
+  set inst [odb::dbInst_create $block [$db findMaster "SDFHx${size}_ASAP7_75t_${vt}"] $name]
+  eco_connect [$inst findITerm D] $d_net
+  eco_connect [$inst findITerm QN] $q_net
+  lassign [eco_centre $inst] x y
+  set nearest "NULL"
+  set best 1e18
+  foreach member [dict get $eco_domains $domain] {
+    set sibling [$block findInst $member]
+    lassign [$sibling getLocation] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $sibling
+    }
+  }
+  eco_connect [$inst findITerm CLK] [[[$nearest findITerm CLK] getNet] getName]
+  eco_connect [$inst findITerm SE] [[[$nearest findITerm SE] getNet] getName]
+  set successor [scan_successor $nearest]
+  if {$successor eq "NULL"} {
+    utl::error FLW 974 "no scan chain runs on from [$nearest getName]"
+  }
+  eco_connect [$inst findITerm SI] [[[$nearest findITerm QN] getNet] getName]
+  eco_connect $successor $q_net
+  $inst setLocation $x $y
+  dict set placed $name 1
+  puts [format "%s on clock net %s and in the chain after %s, %.1f um from it" $name \
+    [[[$inst findITerm CLK] getNet] getName] [$nearest getName] [expr {$best / double($dbu)}]]
+}
+
+# Dead logic
+# Cells whose outputs reach nothing any more go, until none is left. That
+# takes the logic that the patch left dead and any earlier idle cell.
+set removed {}
+while {1} {
+  set dead {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    set outputs 0
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      incr outputs
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[llength [$net getBTerms]]} {
+        incr used
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          incr used
+          break
+        }
+      }
+    }
+    if {$outputs > 0 && $used == 0} {
+      lappend dead $inst
+    }
+  }
+  if {![llength $dead]} break
+  foreach inst $dead {
+    lappend removed "[$inst getName] [[$inst getMaster] getName]"
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+        if {[$iterm isOutputSignal]} {
+          lappend nets $net
+        }
+      }
+    }
+    dict unset placed [$inst getName]
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset touched [$net getName]
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+puts "dead logic: [llength $removed] cells removed"
+foreach line $removed {
+  puts "  removed $line"
+}
+
+# Supply pins of the new cells
+global_connect
+source [file join [file dirname [info script]] dead_cells.tcl]
+check_dead_cells "the logic patch"
+
+# Nets that lost every pin
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    dict unset touched $name
+  } elseif {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    dict unset touched $name
+  }
+}
+
+write_db $results/eco_1_patch.odb
+
+# Room beside the bank pin faces
+# The slice's floorplan blocked every other pair of rows in a strip along
+# each pin face of the bank column. Those blockages go, and their boxes are
+# kept for the refill, which leaves the rows as empty as the base left them.
+# A level without such strips keeps its blockages.
+set strip_boxes {}
+if {[info exists ::env(SLICE_ECO_STRIP)]} {
+  set reach [expr {round(($::env(SLICE_ECO_STRIP) + $::env(MACRO_ROWS_HALO_X) + 1.0) * $dbu)}]
+  set faces {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    lappend faces [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getInstance] ne "NULL" || [$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    set near 0
+    foreach face $faces {
+      if {abs([$box xMin] - $face) <= $reach && abs([$box xMax] - $face) <= $reach} {
+        set near 1
+      }
+    }
+    if {!$near} continue
+    lappend strip_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+  }
+}
+puts "placement blockages of the ECO strips removed: [llength $strip_boxes]"
+
+# Start locations: new cells at the centre of the cells that they connect,
+# twice, so that cells fed by other new cells follow them
+set cells [lmap name [dict keys $placed] { $block findInst $name }]
+foreach pass {1 2} {
+  foreach inst $cells {
+    if {[dict exists $start [$inst getName]]} continue
+    set centre [eco_centre $inst]
+    if {![llength $centre]} continue
+    $inst setLocation {*}$centre
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Fill gives way under each cell to place, with a site to spare on either
+# side.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set fill_removed 0
+foreach inst $cells {
+  if {![$inst isPlaced]} {
+    utl::error FLW 971 "new cell [$inst getName] connects to no placed cell"
+  }
+  set box [$inst getBBox]
+  set x_low [expr {[$box xMin] - $site_width}]
+  set x_high [expr {[$box xMax] + $site_width}]
+  foreach fill [$block getInsts] {
+    if {[[$fill getMaster] getType] ne "CORE_SPACER"} continue
+    set fill_box [$fill getBBox]
+    if {[$fill_box xMax] <= $x_low || [$fill_box xMin] >= $x_high} continue
+    if {[$fill_box yMax] <= [$box yMin] || [$fill_box yMin] >= [$box yMax]} continue
+    odb::dbInst_destroy $fill
+    incr fill_removed
+  }
+}
+puts "fill cells removed under the cells to place: $fill_removed"
+
+# Legal places for the ECO's cells alone
+# Every cell that the ECO leaves as it was is locked around the legalization
+# and set PLACED again after it, so that only new and changed cells move.
+proc lock_unchanged {start} {
+  set statuses {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name] || [lindex [dict get $start $name] 2] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend statuses $inst
+    }
+  }
+  return $statuses
+}
+
+proc unlock {statuses} {
+  foreach inst $statuses {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set locked [lock_unchanged $start]
+detailed_placement
+unlock $locked
+check_placement -verbose
+write_db $results/eco_2_place.odb
+
+# Timing on placement estimates for the new nets
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair within the cell allowance
+# Setup at the slow corner and hold at the fast one are repaired only where
+# they miss. Setup repair only sizes cells. At the slice hold repair may add
+# no more buffers than the allowance leaves after the patch; at the top the
+# ECO adds no cell for timing.
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+    incr added
+  }
+}
+set allowance [expr {$::env(ECO_MAX_ADDED) - $added}]
+puts "cells added by the patch: $added, allowance left: $allowance"
+if {$added > $::env(ECO_MAX_ADDED)} {
+  utl::error FLW 972 "the patch adds $added cells, over the limit of $::env(ECO_MAX_ADDED)"
+}
+if {[worst_slack -corner slow -max] < 0} {
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+}
+if {[worst_slack -corner fast -min] < 0} {
+  if {$::env(ECO_REPAIR) eq "sizing" || $allowance <= 0} {
+    utl::error FLW 973 "hold misses by [format %.1f [worst_slack -corner fast -min]] ps and the ECO may add\
+      no buffer"
+  }
+  set percent [expr {100.0 * $allowance / [llength [$block getInsts]]}]
+  repair_timing -hold -max_buffer_percent $percent -verbose
+}
+set locked [lock_unchanged $start]
+detailed_placement
+unlock $locked
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Refill ahead of detailed routing, as the base flow fills, with the strip
+# boxes blocked again for the fill alone
+set refill_blocks [lmap box $strip_boxes { odb::dbBlockage_create $block {*}$box }]
+filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+foreach blockage $refill_blocks {
+  odb::dbBlockage_destroy $blockage
+}
+global_connect
+check_placement -verbose
+
+# Nets to route again: those whose pins changed, and those of every cell
+# that is new, changed or moved
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  set name [$inst getName]
+  if {[dict exists $start $name]} {
+    lassign [dict get $start $name] x y master
+    if {[list {*}[$inst getLocation] [[$inst getMaster] getName]] eq [list $x $y $master]} continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "nets to route again: [dict size $touched], $destroyed of them had wires"
+global_route -end_incremental
+write_db $results/eco_3_grt.odb
+
+set out [open $::env(ECO_NETS) w]
+puts $out [join [lsort [dict keys $touched]] "\n"]
+close $out
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

@@ -51,18 +51,18 @@ run                    changes at lite_clk edges   changes while stopped
 
 The assertion was seen to fail on three copies of the RTL in ``/tmp``:
 
-==============================================  ========  ======================================
-change in the copy                              run       result
-==============================================  ========  ======================================
-``lite_clk`` gate enable without the            reset     25 ``lite_ready_quiet`` errors, and
-synchronized reset (``port_en_q & rst_lite_n``)           no transfer held through a reset
-readies also forced by the slice reset, which   reset,    1 ``lite_ready_quiet`` error at the
-rises at the first ``lite_clk`` edge            regs,     first reset, BENCH FAIL
-                                                workload
-readies also forced by the block reset          reset,    1 ``lite_ready_quiet`` error at the
-delayed by one ``clk`` register, which rises    regs,     first reset, BENCH FAIL
-one ``clk`` cycle before ``lite_clk`` starts    workload
-==============================================  ========  ======================================
+================================================  ========  ======================================
+change in the copy                                run       result
+================================================  ========  ======================================
+``lite_clk`` gate enable without the              reset     25 ``lite_ready_quiet`` errors, and
+synchronized reset (``port_en_q & rst_lite_n``)             no transfer held through a reset
+readies also forced by the slice reset, which     reset,    1 ``lite_ready_quiet`` error at the
+rises at the first ``lite_clk`` edge              regs,     first reset, BENCH FAIL
+                                                  workload
+readies also forced by the block reset            reset,    1 ``lite_ready_quiet`` error at the
+delayed by one ``clk`` register, which rises      regs,     first reset, BENCH FAIL
+one ``clk`` cycle before ``lite_clk`` starts      workload
+================================================  ========  ======================================
 
 The first copy is the case that the comment in the clock and reset unit
 warns of: with the gate open, half of the resets fall on a ``lite_clk``
@@ -156,3 +156,65 @@ copies. With the stall removed and no forward, the CTU rows and results are
 wrong (612 errors). With the forward and the stall rule both in, ``STALLS``
 and ``SPAN`` miss in every slice, ``bin_rate_raw_pct`` is 78 and the bench
 reports ``bin_rate_raw_pct 78 in the ECO revision, expected 100``.
+
+Function checks of both revisions
+=================================
+
+The whole function group ran on the base revision at both levels, with four
+threads:
+
+.. code-block:: text
+
+   signoff run signoff/cre_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/v-top
+   PASS  bench        15 of 15 items passed, 65 s
+   PASS  coverage     3 of 3 items passed, 66 s
+   PASS  mutants      2 of 2 items passed, 351 s
+   figures: bench_bin_rate_pct=100 bench_bin_rate_raw_pct=78 bench_cycles=8370
+   signoff run signoff/cre_slice.toml ... --out build/signoff/v-slice
+   PASS  bench        15 of 15 items passed, 98 s
+   PASS  coverage     3 of 3 items passed, 99 s
+   PASS  mutants      2 of 2 items passed, 170 s
+
+Lock and design passed at both levels too. Coverage is 99.09% of lines and
+97.81% of branches at the top, 99.23% and 95.90% at the slice. The mutant
+results are in *Mutant survivors of the function checks*. ``make
+model-test cases-check xcheck unit`` passed (38 model tests, control outputs
+known in all 5,862 cycles after reset, three unit tests in Verilator and the
+simulator).
+
+The ECO revision's configuration checks lock, design and bench on the
+patched copy (``make function-eco SIGNOFF_CORES=4``, which builds
+``make eco-src`` first). Both levels passed with
+``bench_bin_rate_raw_pct=100`` and ``bench_cycles=7668``.
+
+===================  ===============  =========  ===============  =========
+run                  base cycles      base s     ECO cycles       ECO s
+===================  ===============  =========  ===============  =========
+``workload``         8,370            0.145      7,668            0.120
+``shortctu``         6,898            0.112      6,898            0.116
+``backpressure``     2,536            0.041      2,536            0.042
+``hazards``          1,970            0.028      1,970            0.034
+``stalls``           1,866            0.030      1,810            0.032
+``sizes``            19,756           0.183      19,748           0.317
+``order``            9,786            0.139      9,594            0.142
+``candset``          3,204            0.047      3,134            0.062
+``counters``         556,402          4.789      564,752          5.847
+``reset``            6,282            0.096      6,282            0.111
+``regs``             2,376            0.034      2,376            0.036
+``logfull``          27,680           0.416      27,680           0.266
+===================  ===============  =========  ===============  =========
+
+The times are Verilator's wall time at the top level. The command counts
+6.05 s of simulation for the base runs and 7.06 s for the ECO runs, within
+the 40 s that the bench may take. The ``counters`` run takes 8,350 cycles
+more in the ECO revision, although its first part has no stall there. We
+did not look into the cause, since no check of the run depends on its
+timing.
+
+What failed on the way: the first message of ``lite_ready_quiet`` printed
+``$past`` values from its action block, which Verilator gave as a long
+garbage number, so it now prints the readies as they stand. The first
+version of the merge check after the clean reset was blind, as described
+above. No check failed in the final runs. The gate-level runs of the
+sign-off command were not run here, and the ``counters`` run now takes
+556,402 cycles, which they repeat on both netlists from four starts.

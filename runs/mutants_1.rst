@@ -74,9 +74,18 @@ command's mutated netlist (``+signoff_mutant=N``).
 After
 =====
 
-========  ===========  ==========  ==========  ===================================
-level     draw         before      after       run
-========  ===========  ==========  ==========  ===================================
-slice     all          30 of 30    30 of 30    ``v-slice-mutants2``
-slice     control      19 of 20    20 of 20    ``v-slice-mutants2``
-========  ===========  ==========  ==========  ===================================
+The whole function group ran again on the final bench at both levels
+(``--only lock,design,bench,coverage,mutants``, into ``build/signoff/v-top``
+and ``v-slice``). It drew the same mutants.
+
+========  ===========  ==========  ==========  =====================================
+level     draw         before      after       survivors after
+========  ===========  ==========  ==========  =====================================
+top       all          29 of 30    29 of 30    23, listed above
+top       control      18 of 20    18 of 20    99 and 107, listed above
+slice     all          30 of 30    30 of 30
+slice     control      19 of 20    20 of 20
+========  ===========  ==========  ==========  =====================================
+
+The mutant check took 351 s at the top and 170 s at the slice, against
+273 s and 90 s before, mostly for the longer ``counters`` run.

@@ -280,7 +280,7 @@ The top merges the six slices' logs onto ``m_log``, one row per cycle, taking
 slices in round-robin order from the one after the last served. Each row is
 tagged in ``m_log_tuser`` with the slice (bits 15:13) and the CTU number (bits
 12:0). ``m_log_tlast`` is set on the last CTU of a tile. Rows of one slice keep
-their order. The order between slices is free.
+their order. Between slices the round robin decides. Reset makes slice 0 the last served, so slice 1 goes first.
 
 With all six slices busy, ``m_log`` carries one row per cycle for six slices
 that each retire up to one beat per cycle. Tiles whose CTUs average fewer than
@@ -379,21 +379,24 @@ Throughput
 ----------
 
 A slice retires one context-coded bin per cycle, with up to four bypass bins,
-except for the stalls of the rule above and the holds of a full log. The
-figure ``bin_rate_pct`` is printed by the top testbench's sustained workload
-as ``FIGURE bin_rate_pct N``. In that workload every beat carries a
-context-coded bin, the input is never empty and the outputs are never held.
-The figure is::
-
-    100 * bins / (span - stalls)
-
-per slice, where ``bins`` counts context-coded bins retired, ``span`` counts
-the cycles from each tile's first retirement of a context-coded bin to its
-last, inclusive, summed over the tiles, and ``stalls`` counts the cycles of the stall rule (none in
-the ECO revision). The bench prints the minimum over the six slices, and also
-the rate with context loads included, for information. The slice keeps
-``bins``, ``span``, ``stalls`` and the log holds as counters, read through
-the registers.
+except for the holds of a full log and, in the base revision, the stalls of
+the rule above. The ECO revision never stalls. The ``workload`` run of the
+top testbench prints two figures, the minimum over the six slices of
+``100 * bins / (span - stalls)`` as ``FIGURE bin_rate_pct N`` and of
+``100 * bins / span`` as ``FIGURE bin_rate_raw_pct N``. ``bins`` counts
+context-coded bins retired, ``span`` the cycles from each tile's first
+retirement of a context-coded bin to its last, inclusive, summed over the
+tiles, and ``stalls`` the cycles of the stall rule. In both phases of the run
+every beat carries a context-coded bin, the input is never empty and the
+outputs are never held. ``bin_rate_pct`` comes from the first phase, which
+also gives the activity for power, and must be 100 in both revisions. After
+a counter clear, the second phase reuses the context of the bin two places
+earlier, with a bin of another context between, in about every third bin.
+There the base revision stalls as the model counts, and the ECO revision
+must reach a ``bin_rate_raw_pct`` of 100 with no stall and the base's bit
+totals and CTU rows. The bench also prints the rate with context loads, for
+information. The slice keeps ``bins``, ``span``, ``stalls`` and the log holds
+as counters, read through the registers.
 
 Clocks
 ======
@@ -456,8 +459,12 @@ While the block reset is asserted every ready output is 0, ``m_res_tvalid``
 and ``m_log_tvalid`` are 0, and ``lite_clk`` is stopped. The AXI4-Lite readies
 come from ``clk_lite`` registers, which cannot be reset while that clock is
 stopped, so they are forced to 0 at the pins by the reset of the ``clk_lite``
-domain. That reset changes only while ``lite_clk`` is stopped, and the path
-from it to the pins carries a false path in the constraints for that reason.
+domain. That reset falls one ``clk`` cycle after the synchronized reset has
+closed the ``lite_clk`` gate, and on release the readies stay low until the
+``clk_lite`` edge two cycles before ``lite_clk`` starts, so no ``lite_clk``
+edge meets a change that it makes. The path from it to the pins carries a
+false path in the constraints for that reason, and the testbench assertion
+``lite_ready_quiet`` checks it in every run.
 The ``clk_lite`` registers leave reset one ``clk`` cycle before the ``clk``
 logic, so that a transfer held across the reset is taken at the first
 ``lite_clk`` edge. No port accepts a

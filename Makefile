@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk
 include flow/eco.mk
+include flow/eco_layout.mk
 include tests/sim.mk
 include tests/unit.mk
 include flow/targets.mk
@@ -45,10 +46,11 @@ ci:
 	scripts/run_steps.sh model-test cases-check unit xcheck function-slice function-top function-eco ci-slice-place \
 	  slice-check slice-early top-early scan-shift
 
-# Every level from the sources to GDS, the whole sign-off of each, and the
-# project's own checks. Runs outside CI; its failures are the next work.
+# Every level of both revisions from the sources to GDS, the whole sign-off
+# of each, and the project's own checks. Runs outside CI; its failures are
+# the next work.
 signoff:
-	scripts/run_steps.sh signoff-slice signoff-top own-checks
+	scripts/run_steps.sh signoff-slice signoff-top own-checks signoff-eco-slice signoff-eco-top own-checks-eco
 
 signoff-slice: slice-final slice-views
 	$(SIGNOFF) run signoff/cre_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/cre_slice-full
@@ -58,6 +60,41 @@ signoff-top: top-final top-gds
 
 own-checks:
 	scripts/run_steps.sh scan-shift xcheck unit flat-timing flat-clock targets
+
+# The ECO revision: the patch on a copy of the sources, the layout ECO on the
+# routed base databases, and the same checks
+ECO_SIGNOFF = $(SIGNOFF) run -D variant=eco -D work=build/eco -j $(SIGNOFF_CORES)
+
+signoff-eco-slice: eco-slice eco-slice-views
+	$(ECO_SIGNOFF) signoff/cre_slice.toml --out build/signoff/cre_slice-eco-full
+
+signoff-eco-top: eco-top
+	$(ECO_SIGNOFF) signoff/cre_top.toml --out build/signoff/cre_top-eco-full
+
+own-checks-eco:
+	scripts/run_steps.sh eco-slice-layout-equiv eco-top-layout-equiv eco-scan-shift xcheck-eco \
+	  flat-timing-eco flat-clock-eco targets-eco
+
+.PHONY: signoff-eco-slice signoff-eco-top own-checks-eco xcheck-eco flat-timing-eco flat-clock-eco targets-eco
+
+xcheck-eco: $(ECO_SRC_FILES)
+	@mkdir -p build/eco/xcheck
+	sed -E 's#^(rtl|tb)/#$(ECO_SRC)/\1/#' tb/files.f > build/eco/xcheck/files.f
+	$(MAKE) --no-print-directory xcheck XCHECK_FILES=build/eco/xcheck/files.f XCHECK_DIR=build/eco/xcheck
+
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_WORK=build/eco/flat \
+	  FLAT_TOP_RUN=build/signoff/cre_top-eco-full FLAT_SLICE_RUN=build/signoff/cre_slice-eco-full
+
+flat-clock-eco:
+	$(MAKE) --no-print-directory flat-clock FLAT_WORK=build/eco/flat \
+	  FLAT_TOP_RUN=build/signoff/cre_top-eco-full FLAT_SLICE_RUN=build/signoff/cre_slice-eco-full
+
+targets-eco:
+	$(MAKE) --no-print-directory targets TARGETS_SLICE_DEF=build/eco/cre_slice/final.def \
+	  TARGETS_TOP_DEF=build/eco/cre_top/final.def TARGETS_SLICE_LEF=build/eco/cre_slice/views/cre_slice.lef \
+	  TARGETS_REPORTS="--slice-report build/signoff/cre_slice-eco-full/report.json \
+	  --top-report build/signoff/cre_top-eco-full/report.json"
 
 # Hand-off views of both levels: GDS, DEF, LEF, Liberty per corner, netlist,
 # SPEF and SDC

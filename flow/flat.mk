@@ -1,7 +1,7 @@
 # Flat timing and the flat clock tree of the top with its six slices, from the
 # netlists and parasitics of each level's last whole sign-off run
 
-FLAT_WORK := build/flat
+FLAT_WORK ?= build/flat
 FLAT_TOP_RUN ?= build/signoff/cre_top-full
 FLAT_SLICE_RUN ?= build/signoff/cre_slice-full
 FLAT_TIMING_MODES ?= func shift

@@ -12,5 +12,5 @@ TARGETS_SLICE_PLACED_DEF ?= build/cre_slice/cre_slice_placed.def
 .PHONY: targets
 targets: $(TARGETS_SLICE_PLACED_DEF)
 	python3 flow/scripts/check_targets.py --slice-def $(TARGETS_SLICE_DEF) --top-def $(TARGETS_TOP_DEF) \
-	  --slice-placed-def $(TARGETS_SLICE_PLACED_DEF) \
+	  --slice-placed-def $(TARGETS_SLICE_PLACED_DEF) $(TARGETS_REPORTS) \
 	  --slice-lef $(TARGETS_SLICE_LEF) --lef $(TARGETS_LEFS)

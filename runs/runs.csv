@@ -27,3 +27,5 @@ top_signoff_2,cre_top,sign-off,120.3,0.0,5.3,2091,0,3622.3,cre_top_signoff_2.rst
 flat_timing_2,cre_top,flat timing with the slices (top cf3c4594),67.1,0.0,-10.2,,,,flat_timing_1.rst
 make_signoff_1,both,sign-off from a clean checkout,61.1 / 120.3,0.0,12.9 / 5.3,,0,,make_signoff_1.rst
 eco_synth_1,cre_slice,synthesis (ECO),-6,,,,,1651.6,eco_synth_1.rst
+eco_layout_1,cre_slice,ECO layout (final),65.5,0.0,11.3,,0,,eco_layout_1.rst
+eco_layout_1,cre_top,ECO layout (final),54.0,0.0,0.2,,0,,eco_layout_1.rst

@@ -5,13 +5,14 @@
 XCHECK_TEST ?= reset
 XCHECK_SEED ?= 1
 XCHECK_DIR ?= build/xcheck
+XCHECK_FILES ?= tb/files.f
 XCHECK_LOG = $(XCHECK_DIR)/$(XCHECK_TEST).log
 
 .PHONY: xcheck
 
 xcheck:
 	mkdir -p $(XCHECK_DIR)
-	$(call sim_bench,tb/files.f,cre_tb,$(XCHECK_SEED)) \
+	$(call sim_bench,$(XCHECK_FILES),cre_tb,$(XCHECK_SEED)) \
 	  +test=$(XCHECK_TEST) +seed=$(XCHECK_SEED) > $(XCHECK_LOG) 2>&1 || true
 	@if grep -q "unknown control output" $(XCHECK_LOG); then \
 	  grep -m 5 "unknown control output" $(XCHECK_LOG); \

@@ -29,3 +29,13 @@ make_signoff_1,both,sign-off from a clean checkout,61.1 / 120.3,0.0,12.9 / 5.3,,
 eco_synth_1,cre_slice,synthesis (ECO),-6,,,,,1651.6,eco_synth_1.rst
 eco_layout_1,cre_slice,ECO layout (final),65.5,0.0,11.3,,0,,eco_layout_1.rst
 eco_layout_1,cre_top,ECO layout (final),54.0,0.0,0.2,,0,,eco_layout_1.rst
+slice_route_4,cre_slice,final,63.2,0.0,11.4,0,0,1921.9,slice_route_4.rst
+top_route_7,cre_top,detailed route (stopped: 5339 M7 shorts),,,,2325,5339,,top_route_4.rst
+top_route_8,cre_top,global route (clock trunks on M5 to M7),63.6,0.0,10.1,2325,,,top_route_4.rst
+top_route_9,cre_top,final (no hold repair on global routes),54.0,0.0,0.2,2321,0,,top_route_4.rst
+flat_timing_3,cre_top,flat timing with the slices (top_route_9),78.2,0.0,-19.0,,,,top_route_4.rst
+top_route_10,cre_top,detailed route (slice clock delay before repair; stopped: 5402 M7 shorts),,,,2399,5751,,top_route_4.rst
+top_route_11,cre_top,global route (register block in the channel; GRT-0116),,,,,,,top_route_4.rst
+top_route_12,cre_top,global route (register block at the north-west corner; GRT-0116),-225.5,,,,,,top_route_4.rst
+top_route_13,cre_top,final (slice clock delay after detailed route),54.0,0.0,0.2,2321,0,,top_route_4.rst
+flat_timing_4,cre_top,flat timing with the slices (top_route_13),39.7,0.0,1.4,,,,top_route_4.rst

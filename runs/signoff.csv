@@ -1,18 +1,19 @@
 name,figure,value
 cre_slice-base,bench_bin_rate_pct,100
-cre_slice-base,bench_cycles,5626
-cre_slice-base,cell_area_um2,1959.48
+cre_slice-base,bench_bin_rate_raw_pct,78
+cre_slice-base,bench_cycles,8370
+cre_slice-base,cell_area_um2,1921.89
 cre_slice-base,core_area_um2,7071.5
 cre_slice-base,die_area_um2,7449.53
 cre_slice-base,excepted_endpoints,0
 cre_slice-base,exceptions,2
-cre_slice-base,hold_slack_ns,0.012876
+cre_slice-base,hold_slack_ns,0.01262
 cre_slice-base,period_ns,1.176
-cre_slice-base,power_mw,33.6765
-cre_slice-base,setup_slack_ns,0.061114
+cre_slice-base,power_mw,33.5308
+cre_slice-base,setup_slack_ns,0.066802
 cre_slice-base,synth_cells,12330
 cre_slice-base,timed_endpoints,10366
-cre_slice-base,wire_length_um,83105.8
+cre_slice-base,wire_length_um,83026.2
 cre_top-base,bench_bin_rate_pct,100
 cre_top-base,bench_cycles,5626
 cre_top-base,cell_area_um2,3622.27

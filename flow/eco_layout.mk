@@ -17,9 +17,10 @@ define eco_layout_stamp
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
-# $(call eco_changes,LEVEL,BASE_ODB,NETLIST,DIFF_DIR,LIBERTY,LEF): the logic
-# difference of a level, as Tcl lists for the patch step. LIBERTY and LEF
-# are the views of hardened blocks that the level holds.
+# $(call eco_changes,LEVEL,BASE_ODB,NETLIST,DIFF_DIR,LIBERTY,LEF,OPTIONS): the
+# logic difference of a level, as Tcl lists for the patch step. LIBERTY and
+# LEF are the views of hardened blocks that the level holds, OPTIONS those of
+# the difference.
 define eco_changes
 	@mkdir -p $(4)
 	ECO_DUMP_ODB=$(2) ECO_DUMP_FILE=$(4)/base.dump $(LAYOUT_RUN) flow/scripts/eco_dump.tcl \
@@ -28,7 +29,7 @@ define eco_changes
 	  ECO_DUMP_LIBS="$(SYNTH_LIBS) $(5)" $(LAYOUT_RUN) flow/scripts/eco_dump.tcl \
 	  > $(4)/patched_dump.log 2>&1 || { tail -20 $(4)/patched_dump.log; exit 1; }
 	python3 flow/scripts/eco_diff.py --base $(4)/base.dump --patched $(4)/patched.dump \
-	  --liberty $(SYNTH_LIBS) $(5) --tcl $(4)/changes.tcl --report $(4)/changes.txt
+	  --liberty $(SYNTH_LIBS) $(5) --tcl $(4)/changes.tcl --report $(4)/changes.txt $(7)
 endef
 
 # $(call eco_layout,FLOW,BASE_RESULTS,RESULTS,DIFF_DIR,REPAIR): patch, place,
@@ -161,7 +162,7 @@ ECO_TOP_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(
   TOP_SLICE_LIB_SLOW=$(ECO_TOP_SLICE_VIEWS)/cre_slice_slow.lib TOP_SLICE_LIB_FAST=$(ECO_TOP_SLICE_VIEWS)/cre_slice_fast.lib
 
 $(ECO_LAYOUT_TOP)/diff.sha: $(TOP_RESULTS)/6_final.odb $(ECO_LAYOUT_TOP_NETLIST) $(ECO_SLICE_VIEW_FILES) \
-  flow/scripts/eco_dump.tcl flow/scripts/eco_diff.py FORCE
+  flow/scripts/eco_dump.tcl flow/scripts/eco_diff.py flow/eco_layout.mk FORCE
 	$(eco_layout_stamp)
 
 $(ECO_LAYOUT_TOP)/layout.sha: $(ECO_LAYOUT_TOP_DIFF)/changes.tcl $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc \
@@ -174,9 +175,14 @@ $(ECO_LAYOUT_TOP)/final.sha: $(ECO_LAYOUT_TOP_RESULTS)/6_1_fill.odb $(TOP_CONFIG
 $(ECO_LAYOUT_TOP)/gds.sha: $(ECO_LAYOUT_TOP_RESULTS)/6_final.def $(ECO_LAYOUT_SLICE)/final.gds FORCE
 	$(eco_layout_stamp)
 
-# Logic difference, with the slice as a block
+# Logic difference, with the slice as a block. The top's netlist is frozen
+# but for the revision field, so the change may rewire no existing cell but
+# the changed register, and its new cells carry the name that the frozen
+# check exempts.
+ECO_TOP_DIFF_OPTIONS := --keep-cells --prefix eco_revision_
+
 $(ECO_LAYOUT_TOP_DIFF)/changes.tcl: $(ECO_LAYOUT_TOP)/diff.sha
-	$(call eco_changes,cre_top,$(TOP_RESULTS)/6_final.odb,$(ECO_LAYOUT_TOP_NETLIST),$(ECO_LAYOUT_TOP_DIFF),$(ECO_SLICE_LIB),$(ECO_SLICE_LEF))
+	$(call eco_changes,cre_top,$(TOP_RESULTS)/6_final.odb,$(ECO_LAYOUT_TOP_NETLIST),$(ECO_LAYOUT_TOP_DIFF),$(ECO_SLICE_LIB),$(ECO_SLICE_LEF),$(ECO_TOP_DIFF_OPTIONS))
 
 $(ECO_LAYOUT_TOP_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT_TOP)/layout.sha
 	$(call eco_layout,$(ECO_TOP_FLOW),$(TOP_RESULTS),$(ECO_LAYOUT_TOP_RESULTS),$(ECO_LAYOUT_TOP_DIFF),sizing)

@@ -18,6 +18,9 @@ BIASES = (0.5, 0.5, 0.0625, 0.25, 0.75, 0.9375)
 # Scan pins of the database's flops, which the patched netlist lacks
 SCAN_PINS = {"SI", "SE"}
 
+# Nets tried in pairs for a mend gate of three inputs
+PAIR_LIMIT = 3000
+
 # Buffers of the kit, hold buffers among them
 BUFFERS = ("BUF", "HB")
 
@@ -307,6 +310,8 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--keep-cells", action="store_true",
+                        help="change no connection of an existing cell but at the changed points")
     args = parser.parse_args()
 
     functions, sequential = liberty_cells(args.liberty)
@@ -521,6 +526,31 @@ def main():
                              if load != "port" and base_signatures.is_logic(load))
         return reached
 
+    def pair_candidates(old, required, sensitive):
+        """One AO21 or OA21 of the old net and two nets of the database."""
+        found = []
+        if not (MASK ^ required) & old & sensitive:
+            ones, zeros = required & (MASK ^ old) & sensitive, (MASK ^ required) & sensitive
+            covering = sorted(((bin(value & zeros).count("1"), value & zeros, net) for value, net in best.items()
+                               if (value & ones) == ones), key=lambda item: item[0])[:PAIR_LIMIT]
+            for index, (_, first_zeros, first) in enumerate(covering):
+                for _, second_zeros, second in covering[index + 1:]:
+                    if not first_zeros & second_zeros:
+                        value = base_signatures.value(first) & base_signatures.value(second)
+                        found.append((2, "AO21x1_ASAP7_75t_R", (first, second), old | value))
+                        return found
+        if not required & (MASK ^ old) & sensitive:
+            ones, zeros = required & sensitive, (MASK ^ required) & old & sensitive
+            clean = sorted(((bin(value & ones).count("1"), value & ones, net) for value, net in best.items()
+                            if not value & zeros), key=lambda item: -item[0])[:PAIR_LIMIT]
+            for index, (_, first_ones, first) in enumerate(clean):
+                for _, second_ones, second in clean[index + 1:]:
+                    if (first_ones | second_ones) == ones:
+                        value = base_signatures.value(first) | base_signatures.value(second)
+                        found.append((2, "OA21x2_ASAP7_75t_R", (first, second), old & value))
+                        return found
+        return found
+
     def branch_net(branch):
         inst, pin = branch
         if inst == "port":
@@ -539,10 +569,10 @@ def main():
         inst = key.split("/")[0]
         if inst in patched.insts and inst not in base.insts:
             continue
-        if len(cone_cells(patched_points[key])) <= 2:
+        if not args.keep_cells and len(cone_cells(patched_points[key])) <= 2:
             continue
         choice = None
-        for branch in cone_branches(key, 6):
+        for branch in cone_branches(key, 0 if args.keep_cells else 6):
             if branch[0] == "port":
                 continue
             old_net = branch_net(branch)
@@ -561,6 +591,8 @@ def main():
                                                                              required | (old & (MASK ^ sensitive)))
                                                     if v in best]:
                 if not ((value ^ required) & sensitive) and net != old_net:
+                    if args.keep_cells and len(base.loads.get(old_net, [])) < 2:
+                        continue
                     candidates.append((0, None, net, value))
             for gate, apply in operands:
                 if gate == "OR2x2_ASAP7_75t_R":
@@ -580,6 +612,8 @@ def main():
                     if (value & ones) == ones and not value & zeros:
                         candidates.append((1, gate, net, apply(old, value)))
                         break
+            if args.keep_cells and not candidates:
+                candidates = pair_candidates(old, required, sensitive)
             if candidates and base_signatures.is_logic(branch[0]):
                 # An operand behind the pin would close a loop.
                 downstream = fanout_nets(branch[0], 20000)
@@ -606,10 +640,16 @@ def main():
             number = len(fix_cells)
             source = "%smend_net_%d" % (args.prefix, number)
             cell = "%smend_%d" % (args.prefix, number)
-            fix_cells[cell] = (gate, ["A", old_net, "B", net, "Y", source])
-            base.insts[cell] = {"master": gate, "pins": {"A": old_net, "B": net, "Y": source}, "outputs": {"Y"}}
-            base.loads[old_net].append((cell, "A"))
-            base.loads[net].append((cell, "B"))
+            if isinstance(net, tuple):
+                pins = {"A1": net[0], "A2": net[1], "B": old_net, "Y": source}
+                net = "%s and %s" % net
+            else:
+                pins = {"A": old_net, "B": net, "Y": source}
+            fix_cells[cell] = (gate, [item for name in sorted(pins) for item in (name, pins[name])])
+            base.insts[cell] = {"master": gate, "pins": pins, "outputs": {"Y"}}
+            for name, pin_net in pins.items():
+                if name != "Y":
+                    base.loads[pin_net].append((cell, name))
             base.drivers[source] = (cell, "Y")
             base_signatures.values[source] = value
             level[cell] = level.get(base.drivers.get(old_net, ("port",))[0], 0)
@@ -617,6 +657,8 @@ def main():
         base.loads[old_net].remove((inst, pin))
         base.loads[source].append((inst, pin))
         base.insts[inst]["pins"][pin] = source
+        for point in point_of_pin.get((inst, pin), []):
+            base_points[point] = source
         fix_rewires.append((inst, pin, source))
         base_signatures.values.update(overlay)
         for point in reached:
@@ -691,7 +733,7 @@ def main():
             net = base.ports[pin][1]
         else:
             net = base.insts[inst]["pins"][pin]
-        while True:
+        while not args.keep_cells:
             driver = base.drivers.get(net)
             if driver is None or driver[0] == "port" or len(base.loads.get(net, [])) != 1:
                 return inst, pin, net
@@ -699,6 +741,7 @@ def main():
             if not data["master"].startswith(BUFFERS) or not base_signatures.is_logic(driver[0]):
                 return inst, pin, net
             inst, pin, net = driver[0], "A", data["pins"]["A"]
+        return inst, pin, net
 
     # A copied cell that takes over a point from a combinational cell, which
     # drove that point alone, takes that cell's place and name: the old cell
@@ -713,7 +756,7 @@ def main():
         target = mapped(patched_points[key])
         sink_inst, sink_pin, sink_net = sink_of(inst, pin)
         targets.append((key, target, sink_inst, sink_pin, sink_net))
-        if target[0] != "new" or target[1] in hosts:
+        if args.keep_cells or target[0] != "new" or target[1] in hosts:
             continue
         driver = base.drivers.get(sink_net)
         if driver is None or driver[0] == "port" or driver[0] in hosted:
@@ -754,10 +797,29 @@ def main():
 
     rewires = list(fix_rewires)
     new_cells.update(fix_cells)
+    joins = 0
     for key, target, sink_inst, sink_pin, sink_net in targets:
         if target[0] == "new" and target[1] in hosts and hosts[target[1]][1] == sink_net:
             continue
-        rewires.append((sink_inst, sink_pin, net_name(patched_points[key])))
+        source = net_name(patched_points[key])
+        if args.keep_cells and len(base.loads.get(sink_net, [])) < 2:
+            # The old net's driver would be left idle and removed, so the
+            # copied cone joins the old net in a gate that keeps it loaded.
+            old = base_signatures.value(sink_net)
+            new = patched_signatures.value(patched_points[key])
+            if not old & (MASK ^ new):
+                gate = "OR2x2_ASAP7_75t_R"
+            elif not new & (MASK ^ old):
+                gate = "AND2x2_ASAP7_75t_R"
+            else:
+                errors.append("point %s needs the old logic removed, which changes existing cells" % key)
+                continue
+            joined = "%sjoin_net_%d" % (args.prefix, joins)
+            new_cells["%sjoin_%d" % (args.prefix, joins)] = (gate, ["A", sink_net, "B", source, "Y", joined])
+            joins += 1
+            fix_notes.append("%s/%s fed by %s of %s and a copied cone" % (sink_inst, sink_pin, gate, sink_net))
+            source = joined
+        rewires.append((sink_inst, sink_pin, source))
 
     registers = []
     domains = {}

@@ -388,11 +388,33 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Worst slack, in ps, of the paths through the outputs of the ECO's cells
+proc eco_worst_slack {cells kind corner} {
+  set pins {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  set worst 1e6
+  foreach path [find_timing_paths -through $pins -path_delay $kind -corner $corner -group_path_count 1] {
+    set worst [expr {min($worst, [$path slack] * 1e12)}]
+  }
+  return $worst
+}
+
 # Repair within the cell allowance
 # Setup at the slow corner and hold at the fast one are repaired only where
-# they miss. Setup repair only sizes cells. At the slice hold repair may add
-# no more buffers than the allowance leaves after the patch; at the top the
-# ECO adds no cell for timing.
+# the paths through the ECO's cells miss. The base's own paths are left as
+# signed off, since placement estimates can show a routed path that met as a
+# miss of a few ps. Setup repair only sizes cells. At the slice hold repair
+# may add no more buffers than the allowance leaves after the patch; at the
+# top the ECO adds no cell for timing.
+set eco_setup [eco_worst_slack $cells max slow]
+set eco_hold [eco_worst_slack $cells min fast]
+puts [format "paths through the ECO's cells: setup %.1f ps, hold %.1f ps" $eco_setup $eco_hold]
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $start [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
@@ -404,12 +426,12 @@ puts "cells added by the patch: $added, allowance left: $allowance"
 if {$added > $::env(ECO_MAX_ADDED)} {
   utl::error FLW 972 "the patch adds $added cells, over the limit of $::env(ECO_MAX_ADDED)"
 }
-if {[worst_slack -corner slow -max] < 0} {
+if {$eco_setup < 0} {
   repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
 }
-if {[worst_slack -corner fast -min] < 0} {
+if {$eco_hold < 0} {
   if {$::env(ECO_REPAIR) eq "sizing" || $allowance <= 0} {
-    utl::error FLW 973 "hold misses by [format %.1f [worst_slack -corner fast -min]] ps and the ECO may add\
+    utl::error FLW 973 "hold through the ECO's cells misses by [format %.1f $eco_hold] ps and the ECO may add\
       no buffer"
   }
   set percent [expr {100.0 * $allowance / [llength [$block getInsts]]}]

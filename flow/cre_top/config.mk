@@ -90,6 +90,13 @@ export TOP_CLOCK_SKEW = 30
 export TOP_SLICE_CLOCK_BUFFERS = 2
 export TOP_SLICE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 
+# Repair on the routed top's extracted wires (see top_clock_eco.tcl): the
+# clock leaf slew at SS that stands for sign-off's 60 ps at TT, and the hold
+# margin
+export TOP_CLOCK_LEAF_SLEW = 55
+export TOP_CLOCK_LEAF_BUFFERS = $(CTS_BUF_LIST)
+export TOP_ROUTED_HOLD_MARGIN = 5
+
 # LVT buffers. With the platform's RVT ones the routed tree put the registers
 # at 551 to 619 ps at SS, against 595 ps for the tree and the slices together.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \

@@ -293,9 +293,8 @@ write_db $results/eco_1_patch.odb
 
 # Room beside the bank pin faces
 # The slice's floorplan blocked every other pair of rows in a strip along
-# each pin face of the bank column. Those blockages go, and their boxes are
-# kept for the refill, which leaves the rows as empty as the base left them.
-# A level without such strips keeps its blockages.
+# each pin face of the bank column. Those blockages go. A level without such
+# strips keeps its blockages.
 set strip_boxes {}
 if {[info exists ::env(SLICE_ECO_STRIP)]} {
   set reach [expr {round(($::env(SLICE_ECO_STRIP) + $::env(MACRO_ROWS_HALO_X) + 1.0) * $dbu)}]
@@ -335,25 +334,44 @@ foreach pass {1 2} {
 
 # Fill gives way under each cell to place, with a site to spare on either
 # side.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set fill_removed 0
-foreach inst $cells {
-  if {![$inst isPlaced]} {
-    utl::error FLW 971 "new cell [$inst getName] connects to no placed cell"
+proc clear_fill {cells} {
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set removed 0
+  foreach inst $cells {
+    if {![$inst isPlaced]} {
+      utl::error FLW 971 "new cell [$inst getName] connects to no placed cell"
+    }
+    set box [$inst getBBox]
+    set x_low [expr {[$box xMin] - $site_width}]
+    set x_high [expr {[$box xMax] + $site_width}]
+    foreach fill [$block getInsts] {
+      if {[[$fill getMaster] getType] ne "CORE_SPACER"} continue
+      set fill_box [$fill getBBox]
+      if {[$fill_box xMax] <= $x_low || [$fill_box xMin] >= $x_high} continue
+      if {[$fill_box yMax] <= [$box yMin] || [$fill_box yMin] >= [$box yMax]} continue
+      odb::dbInst_destroy $fill
+      incr removed
+    }
   }
-  set box [$inst getBBox]
-  set x_low [expr {[$box xMin] - $site_width}]
-  set x_high [expr {[$box xMax] + $site_width}]
-  foreach fill [$block getInsts] {
-    if {[[$fill getMaster] getType] ne "CORE_SPACER"} continue
-    set fill_box [$fill getBBox]
-    if {[$fill_box xMax] <= $x_low || [$fill_box xMin] >= $x_high} continue
-    if {[$fill_box yMax] <= [$box yMin] || [$fill_box yMin] >= [$box yMax]} continue
-    odb::dbInst_destroy $fill
-    incr fill_removed
-  }
+  puts "fill cells removed under the cells to place: $removed"
 }
-puts "fill cells removed under the cells to place: $fill_removed"
+
+# Cells that the base lacks or holds in another size, fill aside
+proc changed_cells {start} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    set name [$inst getName]
+    if {![dict exists $start $name] || [lindex [dict get $start $name] 2] ne [$master getName]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+clear_fill $cells
 
 # Legal places for the ECO's cells alone
 # Every cell that the ECO leaves as it was is locked around the legalization
@@ -387,6 +405,22 @@ write_db $results/eco_2_place.odb
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Slew and load
+# A net that the patch maps onto the base can gain many loads: the 112 bank
+# selects of the slice share one qualifier, which the base drove with an
+# INVx1 to 7 loads. The slice repairs slew and load with buffers within the
+# allowance; the top adds no cell, and its sign-off judges both.
+if {$::env(ECO_REPAIR) eq "buffers"} {
+  repair_design -verbose
+  set cells [changed_cells $start]
+  clear_fill $cells
+  set locked [lock_unchanged $start]
+  detailed_placement
+  unlock $locked
+  check_placement -verbose
+  estimate_parasitics -placement
+}
 
 # Worst slack, in ps, of the paths through the outputs of the ECO's cells
 proc eco_worst_slack {cells kind corner} {
@@ -436,6 +470,7 @@ if {$eco_hold < 0} {
   }
   set percent [expr {100.0 * $allowance / [llength [$block getInsts]]}]
   repair_timing -hold -max_buffer_percent $percent -verbose
+  clear_fill [changed_cells $start]
 }
 set locked [lock_unchanged $start]
 detailed_placement
@@ -445,13 +480,10 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Refill ahead of detailed routing, as the base flow fills, with the strip
-# boxes blocked again for the fill alone
-set refill_blocks [lmap box $strip_boxes { odb::dbBlockage_create $block {*}$box }]
+# Refill ahead of detailed routing, as the base flow fills. The former
+# strips are filled too, since an ECO cell in a strip row would otherwise
+# stand on an n-well that reaches no tap.
 filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
-foreach blockage $refill_blocks {
-  odb::dbBlockage_destroy $blockage
-}
 global_connect
 check_placement -verbose
 

@@ -17,6 +17,19 @@ define eco_layout_stamp
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
+# $(call eco_base_stamp,BASE_FILES): the same, with the files of the routed
+# base in the stamp. They are no prerequisites, so that an ECO target never
+# starts a stage of the base flow, which may be under work. A base that is
+# missing stops the ECO.
+define eco_base_stamp
+	@mkdir -p $(@D)
+	@for file in $(1); do \
+	  test -f $$file || { echo "$@: $$file is missing, the base layout has to be built first"; exit 1; }; \
+	done
+	@sha256sum $(filter-out FORCE,$^) $(1) > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
 # $(call eco_changes,LEVEL,BASE_ODB,NETLIST,DIFF_DIR,LIBERTY,LEF,OPTIONS): the
 # logic difference of a level, as Tcl lists for the patch step. LIBERTY and
 # LEF are the views of hardened blocks that the level holds, OPTIONS those of
@@ -58,13 +71,11 @@ ECO_LAYOUT_SLICE_VIEWS := $(ECO_LAYOUT_SLICE)/views
 ECO_SLICE_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/$(SLICE_CONFIG) WORK_HOME=$(CURDIR)/$(ECO_LAYOUT_SLICE) \
   FLOW_VARIANT=eco SLICE_ROOT=$(CURDIR)
 
-$(ECO_LAYOUT_SLICE)/diff.sha: $(SLICE_RESULTS)/6_final.odb $(ECO_LAYOUT_SLICE_NETLIST) flow/scripts/eco_dump.tcl \
-  flow/scripts/eco_diff.py FORCE
-	$(eco_layout_stamp)
+$(ECO_LAYOUT_SLICE)/diff.sha: $(ECO_LAYOUT_SLICE_NETLIST) flow/scripts/eco_dump.tcl flow/scripts/eco_diff.py FORCE
+	$(call eco_base_stamp,$(SLICE_RESULTS)/6_final.odb)
 
-$(ECO_LAYOUT_SLICE)/layout.sha: $(ECO_LAYOUT_SLICE_DIFF)/changes.tcl $(SLICE_RESULTS)/6_final.odb \
-  $(SLICE_RESULTS)/6_final.sdc $(SLICE_CONFIG) $(ECO_SCRIPTS) FORCE
-	$(eco_layout_stamp)
+$(ECO_LAYOUT_SLICE)/layout.sha: $(ECO_LAYOUT_SLICE_DIFF)/changes.tcl $(SLICE_CONFIG) $(ECO_SCRIPTS) FORCE
+	$(call eco_base_stamp,$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.sdc $(SLICE_RESULTS)/6_final.def)
 
 $(ECO_LAYOUT_SLICE)/final.sha: $(ECO_LAYOUT_SLICE_RESULTS)/6_1_fill.odb $(SLICE_CONFIG) flow/scripts/slice_final.tcl FORCE
 	$(eco_layout_stamp)
@@ -91,8 +102,7 @@ $(ECO_SLICE_FINAL_FILES) &: $(ECO_LAYOUT_SLICE)/final.sha
 
 # The ECO's own checks: cells that drive nothing, scan chains, and what
 # changed against the base layout, within the limits
-$(ECO_LAYOUT_SLICE)/reports/eco_compare.txt: $(ECO_SLICE_FINAL_FILES) $(SLICE_RESULTS)/6_final.def \
-  flow/scripts/eco_check.tcl flow/scripts/eco_compare.py
+$(ECO_LAYOUT_SLICE)/reports/eco_compare.txt: $(ECO_SLICE_FINAL_FILES) flow/scripts/eco_check.tcl flow/scripts/eco_compare.py
 	@mkdir -p $(@D)
 	$(ECO_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_check.tcl RUN_LOG_NAME_STEM=eco_check \
 	  ECO_CHECK_ODB=$(CURDIR)/$(ECO_LAYOUT_SLICE_RESULTS)/6_final.odb
@@ -161,13 +171,12 @@ ECO_TOP_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(
   FLOW_VARIANT=eco TOP_SLICE_VIEWS=$(ECO_TOP_SLICE_VIEWS) TOP_SLICE_LEF=$(ECO_TOP_SLICE_VIEWS)/cre_slice.lef \
   TOP_SLICE_LIB_SLOW=$(ECO_TOP_SLICE_VIEWS)/cre_slice_slow.lib TOP_SLICE_LIB_FAST=$(ECO_TOP_SLICE_VIEWS)/cre_slice_fast.lib
 
-$(ECO_LAYOUT_TOP)/diff.sha: $(TOP_RESULTS)/6_final.odb $(ECO_LAYOUT_TOP_NETLIST) $(ECO_SLICE_VIEW_FILES) \
-  flow/scripts/eco_dump.tcl flow/scripts/eco_diff.py flow/eco_layout.mk FORCE
-	$(eco_layout_stamp)
+$(ECO_LAYOUT_TOP)/diff.sha: $(ECO_LAYOUT_TOP_NETLIST) $(ECO_SLICE_VIEW_FILES) flow/scripts/eco_dump.tcl \
+  flow/scripts/eco_diff.py flow/eco_layout.mk FORCE
+	$(call eco_base_stamp,$(TOP_RESULTS)/6_final.odb)
 
-$(ECO_LAYOUT_TOP)/layout.sha: $(ECO_LAYOUT_TOP_DIFF)/changes.tcl $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc \
-  $(TOP_CONFIG) $(ECO_SLICE_VIEW_FILES) $(ECO_SCRIPTS) FORCE
-	$(eco_layout_stamp)
+$(ECO_LAYOUT_TOP)/layout.sha: $(ECO_LAYOUT_TOP_DIFF)/changes.tcl $(TOP_CONFIG) $(ECO_SLICE_VIEW_FILES) $(ECO_SCRIPTS) FORCE
+	$(call eco_base_stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.def)
 
 $(ECO_LAYOUT_TOP)/final.sha: $(ECO_LAYOUT_TOP_RESULTS)/6_1_fill.odb $(TOP_CONFIG) flow/scripts/top_final.tcl FORCE
 	$(eco_layout_stamp)
@@ -201,8 +210,8 @@ $(ECO_LAYOUT_TOP)/final.gds: $(ECO_LAYOUT_TOP)/gds.sha
 	$(ECO_TOP_FLOW) do-gds ADDITIONAL_GDS=$(CURDIR)/$(ECO_LAYOUT_SLICE)/final.gds
 	cp $(ECO_LAYOUT_TOP_RESULTS)/6_final.gds $@
 
-$(ECO_LAYOUT_TOP)/reports/eco_compare.txt: $(ECO_TOP_FINAL_FILES) $(TOP_RESULTS)/6_final.def \
-  flow/scripts/eco_check.tcl flow/scripts/eco_compare.py
+$(ECO_LAYOUT_TOP)/reports/eco_compare.txt: $(ECO_TOP_FINAL_FILES) flow/scripts/eco_check.tcl \
+  flow/scripts/eco_compare.py
 	@mkdir -p $(@D)
 	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_check.tcl RUN_LOG_NAME_STEM=eco_check \
 	  ECO_CHECK_ODB=$(CURDIR)/$(ECO_LAYOUT_TOP_RESULTS)/6_final.odb

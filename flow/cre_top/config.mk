@@ -96,6 +96,8 @@ export TOP_SLICE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export TOP_CLOCK_LEAF_SLEW = 55
 export TOP_CLOCK_LEAF_BUFFERS = $(CTS_BUF_LIST)
 export TOP_ROUTED_HOLD_MARGIN = 5
+export TOP_SLEW_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_SLEW_INVERTER = INVx8_ASAP7_75t_L
 
 # LVT buffers. With the platform's RVT ones the routed tree put the registers
 # at 551 to 619 ps at SS, against 595 ps for the tree and the slices together.

@@ -75,19 +75,43 @@ CTU log             ``m_log_*``    north  ``clk``, as above           590
 AXI4-Lite           ``s_axil_*``   west   the ``lite_clk`` pin        1,180
 ==================  =============  =====  ==========================  ===========
 
+Revisions
+=========
+
+Two revisions are delivered, with the same pins, the same outline, the same
+registers and the same results. The ECO revision forwards the in-flight
+write-back of the state loop to a bin that reuses the context two places back,
+so it never stalls. Software tells them apart by ``PARAMS.REVISION`` (0 and 1).
+The integrator sees no other difference at the pins. The rates on the
+sustained workload of the top testbench, with every beat carrying a
+context-coded bin, the input never empty and the outputs never held:
+
+======================================  =================  =================
+figure                                  base revision      ECO revision
+======================================  =================  =================
+``bin_rate_pct``, stalls taken out      100                100
+``bin_rate_raw_pct``, distance-two      78                 100
+reuse in about every third bin
+``STALLS[k]`` on that phase             347 to 400         0
+======================================  =================  =================
+
+Both are built from the same frozen RTL. The ECO revision is a patch applied
+to a copy of the sources and a layout ECO on the routed base databases, so the
+base revision can always be rebuilt. Each has its own hand-off views.
+
 Floorplan and power
 ===================
 
 The die is derived from the slice outline, the 12 um channels and the top's
 bands, as given in *antakya-cre block specification*, section "Floorplan".
-With the slices of the first synthesis it is about 246 x 261 um, and it moves
-with the slice outline until the layout is frozen. Pins are placed by
-interface:
+It is 245.9 x 261.1 um (64,200 um2) and fixed in both revisions. Pins are
+placed by interface:
 
 =====  =============================================================
 edge   pins
 =====  =============================================================
-south  bins and descriptor, with ``clk`` and ``rst_n`` at the west end
+south  bins and descriptor, with ``clk`` and ``rst_n`` at the south-west
+       corner, 2 um from the west edge, where the block's clock tree starts
 north  picture result and CTU log
 west   AXI4-Lite with ``lite_clk`` at the south end, and the test ports
 east   none
@@ -96,8 +120,28 @@ east   none
 The block routes on M1 to M7, so the chip can route over it on M8 and above
 only. Its supply pins are on M7. The block's static IR drop budget is 3% at
 SS, counted from those pins (1.0% inside a slice and 2.0% in the top), and
-the drop of the chip's grid up to the pins comes on top of it. The 30 SRAMs
-draw 55.2 mW at that corner, about 88 mA at 0.63 V.
+the drop of the chip's grid up to the pins comes on top of it. The chip's grid
+must therefore keep its own drop to the pins within what the chip's budget
+leaves after these 3%.
+
+The sign-off runs of the base revision give, at SS on the sustained workload
+of the top testbench:
+
+=====================  ==============================  ===================
+figure                 ``cre_slice``                   ``cre_top``
+=====================  ==============================  ===================
+power                  33.5 mW                         206.5 mW, six
+                                                       slices included
+static drop            0.657% (4.14 mV)                1.553% (9.78 mV)
+drop, both levels                                      2.21% of the 3%
+=====================  ==============================  ===================
+
+The ECO revision's figures are in its own sign-off runs and differ by well
+under 1% in power. These power figures count each SRAM at the specification's
+2.0 mW (register file) and 1.2 mW (log RAM) on top of its Liberty power, and
+the SRAMs' Liberty is typical only, so the power, the drop and every timing
+path through an SRAM are estimates. The 30 SRAMs draw 55.2 mW at that corner
+by that count, about 88 mA at 0.63 V.
 
 Test
 ====

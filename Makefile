@@ -96,20 +96,39 @@ targets-eco:
 	  TARGETS_REPORTS="--slice-report build/signoff/cre_slice-eco-full/report.json \
 	  --top-report build/signoff/cre_top-eco-full/report.json"
 
-# Hand-off views of both levels: GDS, DEF, LEF, Liberty per corner, netlist,
-# SPEF and SDC
+# Hand-off views of both revisions and levels: GDS, DEF, LEF, Liberty per
+# corner, netlist, SPEF and SDC
 HANDOFF := build/handoff
+ECO_TOP_VIEWS := $(ECO_LAYOUT_TOP)/views
+ECO_TOP_VIEW_FILES := $(ECO_TOP_VIEWS)/cre_top.lef $(ECO_TOP_VIEWS)/cre_top_slow.lib \
+  $(ECO_TOP_VIEWS)/cre_top_typ.lib $(ECO_TOP_VIEWS)/cre_top_fast.lib
 
-views: slice-final slice-views top-final top-gds top-views
+$(ECO_TOP_VIEW_FILES) &: $(ECO_LAYOUT_TOP_RESULTS)/6_final.def flow/scripts/top_views.tcl
+	@mkdir -p $(ECO_TOP_VIEWS)
+	for corner in slow typ fast; do \
+	  $(ECO_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    TOP_VIEWS=$(CURDIR)/$(ECO_TOP_VIEWS) TOP_VIEW_CORNER=$$corner || exit 1; \
+	done
+
+.PHONY: eco-top-views
+eco-top-views: $(ECO_TOP_VIEW_FILES)
+
+views: slice-final slice-views top-final top-gds top-views eco-slice eco-slice-views eco-top eco-top-views
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/cre_slice $(HANDOFF)/cre_top
+	mkdir -p $(HANDOFF)/base/cre_slice $(HANDOFF)/base/cre_top $(HANDOFF)/eco/cre_slice $(HANDOFF)/eco/cre_top
 	cp $(SLICE_WORK)/final.gds $(SLICE_WORK)/final.def $(SLICE_RESULTS)/6_final.v \
-	  $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEW_FILES) $(HANDOFF)/cre_slice/
-	cp constraints/cre_slice/func.sdc constraints/cre_slice/shift.sdc $(HANDOFF)/cre_slice/
+	  $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEW_FILES) $(HANDOFF)/base/cre_slice/
 	cp $(TOP_WORK)/final.gds $(TOP_WORK)/final.def $(TOP_RESULTS)/6_final.v \
-	  $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_FILES) $(HANDOFF)/cre_top/
-	cp constraints/cre_top/func.sdc constraints/cre_top/shift.sdc $(HANDOFF)/cre_top/
-	ls -l $(HANDOFF)/*
+	  $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_FILES) $(HANDOFF)/base/cre_top/
+	cp $(ECO_LAYOUT_SLICE)/final.gds $(ECO_LAYOUT_SLICE)/final.def $(ECO_LAYOUT_SLICE)/final.v \
+	  $(ECO_LAYOUT_SLICE)/final.spef $(ECO_SLICE_VIEW_FILES) $(HANDOFF)/eco/cre_slice/
+	cp $(ECO_LAYOUT_TOP)/final.gds $(ECO_LAYOUT_TOP)/final.def $(ECO_LAYOUT_TOP)/final.v \
+	  $(ECO_LAYOUT_TOP)/final.spef $(ECO_TOP_VIEW_FILES) $(HANDOFF)/eco/cre_top/
+	for revision in base eco; do \
+	  cp constraints/cre_slice/func.sdc constraints/cre_slice/shift.sdc $(HANDOFF)/$$revision/cre_slice/; \
+	  cp constraints/cre_top/func.sdc constraints/cre_top/shift.sdc $(HANDOFF)/$$revision/cre_top/; \
+	done
+	ls -l $(HANDOFF)/*/*
 
 clean:
 	rm -rf build/*

@@ -422,6 +422,38 @@ if {$::env(ECO_REPAIR) eq "buffers"} {
   estimate_parasitics -placement
 }
 
+# Operand buffers
+# The top adds no repair of its own, but an operand that a weak driver sends
+# across the top to an ECO cell can break the slew limit at that driver's
+# loads. Such an ECO pin gets a buffer beside the driver, which drives that
+# pin alone, so that no existing connection changes.
+if {$::env(ECO_REPAIR) eq "sizing"} {
+  set operand_buffers 0
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getFirstOutput] eq "NULL"} continue
+      with_output_to_variable slew_report { report_check_types -max_slew -violators -net [$net getName] }
+      if {![string match "*VIOLATED*" $slew_report]} continue
+      lassign [[$net getFirstOutput] getAvgXY] found x y
+      set name "[$inst getName]_[[$iterm getMTerm] getName]_buffer"
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
+      puts "operand buffer on [$net getName] for [$inst getName]/[[$iterm getMTerm] getName]"
+      incr operand_buffers
+    }
+  }
+  if {$operand_buffers} {
+    set cells [changed_cells $start]
+    clear_fill $cells
+    set locked [lock_unchanged $start]
+    detailed_placement
+    unlock $locked
+    check_placement -verbose
+    estimate_parasitics -placement
+  }
+}
+
 # Worst slack, in ps, of the paths through the outputs of the ECO's cells
 proc eco_worst_slack {cells kind corner} {
   set pins {}

@@ -45,3 +45,19 @@ cre_top-base,setup_slack_ns,0.056909
 cre_top-base,synth_cells,16494
 cre_top-base,timed_endpoints,19031
 cre_top-base,wire_length_um,594622
+cre_top-eco,bench_bin_rate_pct,100
+cre_top-eco,bench_bin_rate_raw_pct,100
+cre_top-eco,bench_cycles,7668
+cre_top-eco,cell_area_um2,3557.11
+cre_top-eco,core_area_um2,63115.7
+cre_top-eco,die_area_um2,64200.1
+cre_top-eco,excepted_endpoints,7
+cre_top-eco,exceptions,9
+cre_top-eco,hold_slack_ns,0.008337
+cre_top-eco,max_delays_ns,1.176
+cre_top-eco,period_ns,1.176
+cre_top-eco,power_mw,207.461
+cre_top-eco,setup_slack_ns,0.056909
+cre_top-eco,synth_cells,16444
+cre_top-eco,timed_endpoints,19031
+cre_top-eco,wire_length_um,594685

@@ -406,13 +406,8 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Slew and load
-# A net that the patch maps onto the base can gain many loads: the 112 bank
-# selects of the slice share one qualifier, which the base drove with an
-# INVx1 to 7 loads. The slice repairs slew and load with buffers within the
-# allowance; the top adds no cell, and its sign-off judges both.
-if {$::env(ECO_REPAIR) eq "buffers"} {
-  repair_design -verbose
+# Legal places for the cells that a repair added or changed
+proc place_changed {start} {
   set cells [changed_cells $start]
   clear_fill $cells
   set locked [lock_unchanged $start]
@@ -420,6 +415,18 @@ if {$::env(ECO_REPAIR) eq "buffers"} {
   unlock $locked
   check_placement -verbose
   estimate_parasitics -placement
+  return $cells
+}
+
+# Slew and load
+# A net that the patch maps onto the base can gain many loads. The 112 bank
+# selects of the slice share one qualifier, which the base drove with an
+# INVx1 to 7 loads. The slice repairs slew and load with buffers within the
+# allowance. The top may buffer no existing net and takes the operand
+# buffers below instead.
+if {$::env(ECO_REPAIR) eq "buffers"} {
+  repair_design -verbose
+  set cells [place_changed $start]
 }
 
 # Operand buffers
@@ -444,13 +451,7 @@ if {$::env(ECO_REPAIR) eq "sizing"} {
     }
   }
   if {$operand_buffers} {
-    set cells [changed_cells $start]
-    clear_fill $cells
-    set locked [lock_unchanged $start]
-    detailed_placement
-    unlock $locked
-    check_placement -verbose
-    estimate_parasitics -placement
+    set cells [place_changed $start]
   }
 }
 

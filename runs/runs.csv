@@ -39,3 +39,7 @@ top_route_11,cre_top,global route (register block in the channel; GRT-0116),,,,,
 top_route_12,cre_top,global route (register block at the north-west corner; GRT-0116),-225.5,,,,,,top_route_4.rst
 top_route_13,cre_top,final (slice clock delay after detailed route),54.0,0.0,0.2,2321,0,,top_route_4.rst
 flat_timing_4,cre_top,flat timing with the slices (top_route_13),39.7,0.0,1.4,,,,top_route_4.rst
+top_signoff_3,cre_top,sign-off (third whole run),56.9,0.0,8.3,2387,0,3557.0,cre_top_signoff_3.rst
+slice_signoff_4,cre_slice,sign-off (fourth whole run),66.8,0.0,12.6,0,0,1921.9,cre_slice_signoff_4.rst
+eco_layout_2,cre_slice,ECO sign-off (whole),67.3,0.0,12.6,,0,1933.4,eco_layout_2.rst
+eco_layout_2,cre_top,ECO sign-off (whole),56.9,0.0,8.3,,0,3557.1,eco_layout_2.rst

@@ -60,6 +60,11 @@ pins, pin order, outline and the clock tree, with the eight new flops as the
 only new sinks. The ECO top kept its netlist but for the two ``eco_revision``
 cells and the data pin of ``u_regs.rdata_q[16]``, and every placement.
 
+``make views`` then wrote the hand-off views of both revisions into
+``build/handoff/base`` and ``build/handoff/eco`` (22 s, the ECO top's
+abstract and timing views among them): GDS, DEF, LEF, Liberty at SS, TT and
+FF, netlist, SPEF and the SDC of both modes, for each level.
+
 Release runs
 ============
 

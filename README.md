@@ -12,8 +12,9 @@ and so never stalls.
 
 <img src="doc/images/cre_top_routed.png" alt="routed top: six slices in two rows, top logic in the bands" width="320">
 
-**Status.** Release 1.0 is the commit tagged `release-1.0`. Its build
-sources are those of commit 43482e5, from which one `make signoff` in a clean
+**Status.** Release 1.0 is the commit that carries this status (tagged
+`release-1.0`). Its build sources are those of commit 43482e5, from which
+one `make signoff` in a clean
 checkout built both revisions of both levels and gave SIGNOFF PASS four
 times, with every own check passing (flat timing, flat clock, scan shift,
 four-state reset, unit tests and targets on both revisions, and both ECO

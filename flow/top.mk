@@ -23,13 +23,14 @@ TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(TOP_SL
 TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_CONFIG) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SLOW) \
   $(TOP_SLICE_LIB_FAST) flow/scripts/top_floorplan.py flow/scripts/top_floorplan.tcl \
   flow/scripts/top_tapcell.tcl flow/scripts/top_pdn.tcl flow/scripts/scan_swap.tcl
-TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) flow/scripts/scan_stitch.tcl \
+TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) flow/cre_top/layer_rc.tcl flow/scripts/scan_stitch.tcl \
   flow/scripts/top_place_repair.tcl flow/scripts/top_timing.tcl flow/scripts/dead_cells.tcl
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_SDC) flow/scripts/top_cts.tcl \
-  flow/scripts/top_repair.tcl tools/top_cts.tcl flow/scripts/dead_cells.tcl
+  flow/scripts/top_repair.tcl flow/scripts/hold_cells.tcl tools/top_cts.tcl flow/scripts/dead_cells.tcl
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) flow/scripts/top_route.tcl flow/scripts/top_final.tcl \
   flow/scripts/top_grt_repair.tcl flow/scripts/dead_cells.tcl
-TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) flow/scripts/top_fill.tcl flow/scripts/top_clock_eco.tcl
+TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) flow/scripts/top_fill.tcl flow/scripts/top_clock_eco.tcl \
+  flow/scripts/hold_cells.tcl
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) flow/scripts/top_final.tcl
 TOP_GDS_INPUTS = $(TOP_WORK)/final.def $(TOP_SLICE_GDS)
 
@@ -199,3 +200,54 @@ top-congestion-image:
 	CONGESTION_ODB=$(TOP_CONGESTION_ODB) CONGESTION_FILE=$$table $(LAYOUT_RUN) flow/scripts/top_congestion.tcl && \
 	$(PYTHON) flow/scripts/top_congestion_image.py $$table $(TOP_CONGESTION_IMAGE); \
 	status=$$?; rm -f $$table; exit $$status
+
+# Trace of the setup repair after placement: every endpoint's setup slack at
+# SS on the placement before the repair, as the flow estimates it and in the
+# other views that TOP_TRACE_VIEWS names (signal RC of the routed layers, the
+# slices' own clock latency), against the routed top. The databases are read
+# as they stand and are no prerequisites.
+TOP_TRACE := $(TOP_WORK)/trace
+TOP_TRACE_RC ?=
+TOP_TRACE_LATENCY ?=
+.PHONY: top-trace-slack
+top-trace-slack:
+	@mkdir -p $(TOP_TRACE)
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_trace_slack.tcl RUN_LOG_NAME_STEM=trace_$(TOP_TRACE_NAME) \
+	  TRACE_STAGE=$(TOP_TRACE_STAGE) TRACE_FILE=$(CURDIR)/$(TOP_TRACE)/$(TOP_TRACE_NAME).txt \
+	  TRACE_SIGNAL_RC="$(TOP_TRACE_RC)" TRACE_SLICE_LATENCY="$(TOP_TRACE_LATENCY)"
+
+# Each cell that a repair added to the top, traced back to its driver and on
+# to its loads, from the database TOP_TRACE_DB (read as it stands)
+TOP_TRACE_DB ?= 6_final.odb
+.PHONY: top-trace-cells
+top-trace-cells:
+	@mkdir -p $(TOP_TRACE)
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_trace_cells.tcl RUN_LOG_NAME_STEM=trace_cells \
+	  TRACE_CELLS_DB=$(TOP_TRACE_DB) TRACE_CELLS=$(CURDIR)/$(TOP_TRACE)/cells_$(basename $(TOP_TRACE_DB)).txt
+
+# The hold path through each hold buffer of the routed top
+.PHONY: top-trace-hold
+top-trace-hold:
+	@mkdir -p $(TOP_TRACE)
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_trace_hold.tcl RUN_LOG_NAME_STEM=trace_hold \
+	  TRACE_HOLD=$(CURDIR)/$(TOP_TRACE)/hold.txt
+
+# Routed length of the top's signal nets by layer, and the resistance and
+# capacitance a micron that they give (the figures behind TOP_SIGNAL_WIRE_R
+# and TOP_SIGNAL_WIRE_C). The DEF is read as it stands.
+.PHONY: top-net-layers
+top-net-layers:
+	$(PYTHON) flow/scripts/net_layers.py $(TOP_WORK)/final.def $(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Goals of the top's area and power recovery, on the built top, its sign-off
+# reports and the flat timing; a missed goal is open only under its key in
+# signoff/pending
+TOP_GOALS_SIGNOFF ?= build/signoff/cre_top-full
+TOP_GOALS_SLICE_SIGNOFF ?= build/signoff/cre_slice-full
+.PHONY: top-goals
+top-goals:
+	$(PYTHON) flow/scripts/top_goals.py --synth $(TOP_NETLIST) --routed $(TOP_RESULTS)/6_final.v \
+	  --top-report $(TOP_GOALS_SIGNOFF)/report.json --slice-report $(TOP_GOALS_SLICE_SIGNOFF)/report.json \
+	  --flat-setup build/flat/timing_func_SS.rpt --flat-hold build/flat/timing_func_FF.rpt \
+	  --grt-log $(TOP_WORK)/logs/asap7/cre_top/base/5_1_grt.log \
+	  --route-log $(TOP_WORK)/logs/asap7/cre_top/base/5_2_route.log --pending signoff/pending

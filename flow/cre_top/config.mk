@@ -70,6 +70,22 @@ export SCAN_SYNC_FIRST_STAGE = u_clock_reset.u_sync.meta*
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # Placement
+# Timing-driven global placement buffers and sizes in passes at density
+# overflows of 0.30 and 0.18, and keeps what the passes at or under
+# GPL_KEEP_OVERFLOW did. The pass at 0.30 runs with the cells half spread and
+# kept 4,915 buffers (+19% of the area) that the setup repair later built on;
+# the pass at 0.18 sees nearly final places. With no pass kept (0), the
+# repairs after placement bunched the log merge in the south band below
+# u_slice1's west pins and global routing ended 790 to 1,306 tracks over
+# (runs/top_cells_1.rst).
+export GPL_KEEP_OVERFLOW = 0.2
+# Estimates before global routing take the signal RC of the layers that the
+# routed top gives its long nets (layer_rc.tcl): 18.6 ohm and 0.164 fF a um
+# over the nets of 50 um and more (make top-net-layers on the routed top of
+# release 1.1), against the platform's 32.3 ohm and 0.173 fF.
+export LAYER_PARASITICS_FILE = $(TOP_ROOT)/flow/cre_top/layer_rc.tcl
+export TOP_SIGNAL_WIRE_R = 0.0186
+export TOP_SIGNAL_WIRE_C = 0.164
 export PLACE_DENSITY = 0.55
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -109,11 +125,29 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BU
 
 # Repair after the tree
 # The constraints are read again once the tree is built, so that the port
-# budgets follow it, and setup and hold are then repaired at both corners.
+# budgets follow it, and setup is then repaired at both corners.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_ROOT)/flow/scripts/top_repair.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+# Recovery after the setup repair (see top_repair.tcl): every path with
+# slack gives back buffers and size while setup keeps 60 ps on the estimate.
+# With 40 ps the routed top kept +30.7 ps at SS, under the 35 ps that a
+# later ECO needs; with 60 ps it kept +69.1 ps (runs/top_cells_1.rst).
+export TOP_RECOVER_PERCENT = 100
+export TOP_RECOVER_MARGIN = 60
+
+# Hold is repaired on the routed top alone, after the slice clock pins are
+# balanced: repaired after the tree as well, the top took 400 hold buffers on
+# the unbalanced clock there and 699 more on the routed top. 1 repairs after
+# the tree too.
+export TOP_HOLD_AFTER_TREE = 0
+
+# Cells that hold repair may use (see hold_cells.tcl): the kit's larger delay
+# cells, which the platform bars with its other weak cells. With HB2xp67 and
+# the smallest buffer also free, the repair took those for most ends
+# (runs/top_cells_1.rst).
+export TOP_HOLD_CELLS = */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R
 
 # Routing
 # M7 over a slice: the nets that must cross a slice of each row (the plan's

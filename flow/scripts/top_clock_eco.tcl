@@ -121,7 +121,13 @@ for {set round 1} {$round <= 4} {incr round} {
 
   global_route -start_incremental
   if {$round == 1} {
-    repair_timing -hold -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) -verbose
+    # Hold, on the balanced clock. Most hold cells of the top sit behind its
+    # stream inputs and slice outputs (637 and 246 of 1,099 on the routed top
+    # of release 1.1), whose ends need up to about 40 ps at FF; one delay cell
+    # of TOP_HOLD_CELLS gives that where a repair with every buffer free had
+    # put one to four small cells on each end.
+    source [file join [file dirname [info script]] hold_cells.tcl]
+    with_hold_cells { repair_timing -hold -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) -verbose }
 
     # Clock leaves
     # A leaf whose farthest sinks see too slow an edge takes the next stronger

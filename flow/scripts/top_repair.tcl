@@ -19,8 +19,28 @@ estimate_parasitics -placement
 
 puts [format "before repair: setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
 
-# Setup and hold, with the margins of the configuration
-repair_timing_helper
+# Setup, with the margin of the configuration
+repair_timing_helper -setup
+
+# Recovery
+# Cells and sizes that no path needs are given back where setup keeps
+# TOP_RECOVER_MARGIN ps on the estimate: buffers are taken out and cells
+# made smaller or slower. It runs before hold repair, which then sees the
+# paths as they stay.
+if {$::env(TOP_RECOVER_PERCENT) > 0} {
+  puts [format "before recovery: setup WNS %.1f ps" [worst_slack -max]]
+  report_design_area
+  repair_timing -recover_power $::env(TOP_RECOVER_PERCENT) -setup_margin $::env(TOP_RECOVER_MARGIN) -verbose
+  puts [format "after recovery: setup WNS %.1f ps" [worst_slack -max]]
+  report_design_area
+}
+# Hold, here only where TOP_HOLD_AFTER_TREE asks for it: the slice clock pins
+# are balanced on the routed top (top_clock_eco.tcl), and hold is judged
+# there. Repair takes the delay cells of TOP_HOLD_CELLS (hold_cells.tcl).
+if {$::env(TOP_HOLD_AFTER_TREE)} {
+  source [file join [file dirname [info script]] hold_cells.tcl]
+  with_hold_cells { repair_timing_helper -hold }
+}
 source [file join [file dirname [info script]] dead_cells.tcl]
 remove_dead_buffers "the repair after the tree"
 check_dead_cells "the repair after the tree"

@@ -15,7 +15,8 @@ include flow/targets.mk
 include tests/scan.mk
 include flow/flat.mk
 
-.PHONY: all ci model-test cases cases-check function-slice function-top signoff signoff-slice signoff-top \
+.PHONY: all ci model-test cases cases-check function-slice function-top signoff signoff-slice signoff-top release \
+  release-slice release-top release-eco-slice release-eco-top \
   own-checks views clean
 
 all: slice-views top-place
@@ -52,6 +53,23 @@ ci:
 signoff:
 	scripts/run_steps.sh signoff-slice signoff-top own-checks signoff-eco-slice signoff-eco-top own-checks-eco
 
+# The release bars on the built layouts of both revisions and levels, where
+# any open item fails. Run after make signoff, on the same build.
+release:
+	scripts/run_steps.sh release-slice release-top release-eco-slice release-eco-top
+
+release-slice:
+	$(SIGNOFF) run signoff/cre_slice.toml --release -j $(SIGNOFF_CORES) --out build/signoff/cre_slice-release
+
+release-top:
+	$(SIGNOFF) run signoff/cre_top.toml --release -j $(SIGNOFF_CORES) --out build/signoff/cre_top-release
+
+release-eco-slice:
+	$(ECO_SIGNOFF) signoff/cre_slice.toml --release --out build/signoff/cre_slice-eco-release
+
+release-eco-top:
+	$(ECO_SIGNOFF) signoff/cre_top.toml --release --out build/signoff/cre_top-eco-release
+
 signoff-slice: slice-final slice-views
 	$(SIGNOFF) run signoff/cre_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/cre_slice-full
 
@@ -59,7 +77,7 @@ signoff-top: top-final top-gds
 	$(SIGNOFF) run signoff/cre_top.toml -j $(SIGNOFF_CORES) --out build/signoff/cre_top-full
 
 own-checks:
-	scripts/run_steps.sh scan-shift xcheck unit flat-timing flat-clock targets
+	scripts/run_steps.sh scan-shift xcheck unit flat-timing flat-clock targets top-goals
 
 # The ECO revision: the patch on a copy of the sources, the layout ECO on the
 # routed base databases, and the same checks

@@ -12,6 +12,8 @@ import collections
 import re
 import sys
 
+sys.path.insert(0, __file__.rsplit("/", 1)[0])
+
 STEPS = [("hold", "hold repair"), ("load_slew", "slew and load buffering"),
          ("max_length", "long-wire buffering"), ("rebuffer", "setup repair, rebuffering"),
          ("split", "setup repair, split loads")]
@@ -26,7 +28,14 @@ def unit(pin):
     if inst.startswith("u_slice"):
         name = pin.split("/")[1].split("[")[0]
         return "slice " + name.split("_")[0] if "_" in name else "slice " + name
-    return inst.split(".")[0].lstrip("\\")
+    inst = inst.lstrip("\\")
+    if re.fullmatch(r"_\d+_", inst):
+        return "top gate"
+    if re.fullmatch(r"(input|output)\d+", inst):
+        return "port buffer"
+    if re.fullmatch(r"remap\d+", inst):
+        return "remapped gate"
+    return inst.split(".")[0]
 
 
 def load(path):
@@ -55,8 +64,13 @@ def main():
     parser.add_argument("cells")
     parser.add_argument("--before")
     parser.add_argument("--top", type=int, default=8, help="rows per step")
+    parser.add_argument("--def", dest="def_file", help="routed DEF: the layers of each step's output nets")
     args = parser.parse_args()
     rows = load(args.cells)
+    routed = {}
+    if args.def_file:
+        import net_layers
+        routed = {name: (lengths, dbu) for name, lengths, dbu in net_layers.nets(args.def_file)}
     earlier = {row["name"] for row in load(args.before)} if args.before else set()
 
     by_step = collections.defaultdict(list)
@@ -75,6 +89,24 @@ def main():
             hpwl[(unit(row["origin"]), unit(row["sink"]))].append(row["hpwl"])
         print(f"  {'from':22} {'to':22} {'cells':>6} {'later':>6} {'mean net hpwl um':>17}")
         later = collections.Counter((unit(r["origin"]), unit(r["sink"])) for r in new)
+        if routed:
+            layers = collections.Counter()
+            lengths = []
+            for row in cells:
+                name = row["net"].replace("\\", "")
+                if name not in routed:
+                    continue
+                per_layer, dbu = routed[name]
+                layers.update({layer: value / dbu for layer, value in per_layer.items()})
+                lengths.append(sum(per_layer.values()) / dbu)
+            total = sum(layers.values())
+            if not lengths:
+                raise SystemExit(f"no routed net of the {label} cells found in {args.def_file}")
+            share = " ".join(f"{layer} {100 * layers[layer] / total:.0f}%" for layer in
+                             sorted(layers, key=lambda text: int(text[1:])))
+            lengths.sort()
+            print(f"  output nets routed: {len(lengths)}, median {lengths[len(lengths) // 2]:.1f} um, "
+                  f"longest {lengths[-1]:.1f} um; {share}")
         for (src, dst), count in pairs.most_common(args.top):
             values = hpwl[(src, dst)]
             print(f"  {src:22} {dst:22} {count:6d} {later[(src, dst)] if args.before else 0:6d} "

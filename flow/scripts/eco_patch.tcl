@@ -332,6 +332,108 @@ foreach pass {1 2} {
   }
 }
 
+# Free room for the cells to place
+# Where a cell's start location lies on standing cells, the legalizer, with
+# every standing cell locked, puts it on the nearest free sites, which on a
+# dense top were 175.7 um away from its connections (the release 1.2 base:
+# the long wire to it broke the slew limit at 22 pins). Each cell is moved
+# first to the nearest run of fill in a row that holds it with a site to
+# spare on either side, so that no standing cell moves. The top asks for this
+# with ECO_FREE_ROOM = 1; the slice's new cells go to the free strips that
+# its floorplan keeps beside the register files, as before.
+proc fill_runs {} {
+  set block [ord::get_db_block]
+  set by_row [dict create]
+  foreach fill [$block getInsts] {
+    if {[[$fill getMaster] getType] ne "CORE_SPACER"} continue
+    set box [$fill getBBox]
+    dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] [$fill getOrient]]
+  }
+  set runs {}
+  dict for {y fills} $by_row {
+    set run {}
+    foreach fill [lsort -integer -index 0 $fills] {
+      lassign $fill x_low x_high y_high orient
+      if {[llength $run] && [lindex $run 1] == $x_low} {
+        lset run 1 $x_high
+      } else {
+        if {[llength $run]} {
+          lappend runs $run
+        }
+        set run [list $x_low $x_high $y $y_high $orient]
+      }
+    }
+    if {[llength $run]} {
+      lappend runs $run
+    }
+  }
+  return $runs
+}
+
+# The cells of a list that the base lacks
+proc new_cells {cells start} {
+  set found {}
+  foreach inst $cells {
+    if {![dict exists $start [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc place_on_fill {cells} {
+  if {![info exists ::env(ECO_FREE_ROOM)] || !$::env(ECO_FREE_ROOM)} {
+    return
+  }
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set runs [fill_runs]
+  set moved 0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set x [$box xMin]
+    set y [$box yMin]
+    set best {}
+    set best_distance {}
+    foreach run $runs {
+      lassign $run x_low x_high y_low y_high orient
+      if {$y_high - $y_low != $height || $x_high - $x_low < $width + 2 * $site_width} continue
+      set left [expr {$x_low + $site_width}]
+      set right [expr {$x_high - $site_width - $width}]
+      set place_x [expr {min(max($x, $left), $right)}]
+      set place_x [expr {$x_low + (($place_x - $x_low) / $site_width) * $site_width}]
+      set distance [expr {abs($place_x - $x) + abs($y_low - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best [list $place_x $y_low $orient]
+        set best_distance $distance
+      }
+    }
+    if {![llength $best]} {
+      utl::error FLW 974 "no run of fill holds [$inst getName]"
+    }
+    lassign $best place_x place_y orient
+    if {$place_x == $x && $place_y == $y} continue
+    $inst setOrient $orient
+    $inst setLocation $place_x $place_y
+    $inst setPlacementStatus PLACED
+    puts [format "free room for %s: %.1f um from its start location" [$inst getName] \
+      [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    incr moved
+    # The sites that it takes are no longer free for the next cell
+    set runs [lmap run $runs {
+      lassign $run x_low x_high y_low y_high orient
+      if {$y_low != $place_y || $x_high <= $place_x || $x_low >= $place_x + $width} {
+        set run
+      } else {
+        continue
+      }
+    }]
+  }
+  puts "cells moved onto free room: $moved of [llength $cells]"
+}
+
 # Fill gives way under each cell to place, with a site to spare on either
 # side.
 proc clear_fill {cells} {
@@ -371,6 +473,7 @@ proc changed_cells {start} {
   return $cells
 }
 
+place_on_fill [new_cells $cells $start]
 clear_fill $cells
 
 # Legal places for the ECO's cells alone
@@ -409,6 +512,7 @@ report_worst_slack -min -digits 1
 # Legal places for the cells that a repair added or changed
 proc place_changed {start} {
   set cells [changed_cells $start]
+  place_on_fill [new_cells $cells $start]
   clear_fill $cells
   set locked [lock_unchanged $start]
   detailed_placement

@@ -130,7 +130,7 @@ of the top testbench:
 =====================  ==============================  ===================
 figure                 ``cre_slice``                   ``cre_top``
 =====================  ==============================  ===================
-power                  33.5 mW                         206.0 mW, six
+power                  33.5 mW                         206.1 mW, six
                                                        slices included
 static drop            0.657% (4.14 mV)                1.550% (9.76 mV)
 drop, both levels                                      2.21% of the 3%

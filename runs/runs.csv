@@ -49,3 +49,5 @@ slice_pins_1,cre_slice,detailed placement (pins by destination),97.1,0.0,-3.4,0.
 mutants_2,both,"function checks, release 1.1 bench (slice 30/30 and 20/20, top 29/30 and 18/20, both revisions)",,,,,,,mutants_2.rst
 top_route_5,cre_top,"routed, M7 held back from the counted crossings, slice clock delay by slice (fa63d86)",99.8,0.0,9.6,2,0,3455.2,top_route_5.rst
 make_signoff_3,both,"sign-off of both revisions from a clean checkout (79ee274)",50.3 / 106.8 / 50.5 / 106.8,0.0,5.2 / 9.0 / 5.3 / 9.1,2,0,,make_signoff_3.rst
+top_cells_1,cre_top,"routed, placer keeps its pass at 0.18, routed layers' signal RC, recovery keeping 60 ps, hold on the routed top with HB3 and HB4 (f6da61a)",69.1,0.0,12.2,20,0,3306.5,top_cells_1.rst
+make_signoff_4,both,"sign-off of both revisions from a clean checkout of 943a59e, the ECO top again after ede5efb; release bars of both",50.3 / 45.2 / 50.5 / 44.9,0.0,5.2 / 11.9 / 5.3 / 11.9,20,0,,make_signoff_4.rst

@@ -223,9 +223,13 @@ added (placed less synthesized)  8,743        6,443
 The flow's figures of the routed top: setup +69.1 ps at SS, hold +12.2 ps
 at FF, global routing 20 tracks over the adjusted capacity on 20 gcell
 edges (the first route of the placed top 4 on 3), detailed routing with no
-violation. The ECO top on this base (``make eco-top``): 10 cells added by
-the patch, setup +68.5 ps, hold +12.2 ps; one new cell found no room nearer
-than 175.7 um from its place.
+violation. The ECO top on this base (``make eco-top``) first added 10
+cells, one of which the legalizer put 175.7 um from its connections, since
+the locked standing cells left no free sites nearer; sign-off then failed
+the slew limit at 22 pins (*make signoff from a clean checkout, release
+1.2*). With ede5efb each new cell goes first to the nearest run of fill that
+holds it (13.9 um at most): 8 cells added, none moved, setup +68.8 ps and
+hold +12.2 ps in the flow's extraction.
 
 The congestion map of the new top's global route is
 ``runs/images/cre_top_congestion_r12.png`` (release 1.1's stays as

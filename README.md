@@ -12,44 +12,55 @@ and so never stalls.
 
 <img src="doc/images/cre_top_plan.png" alt="top plan: six slices in two rows, the top's cells in the south band, the channel and the north band, slice pins on their edges" width="480">
 
-**Status.** Release 1.1 is built from the sources of commit 79ee274.
-One `make signoff` in a clean checkout of that commit built both revisions
-of both levels and gave SIGNOFF PASS four times, with every own check
-passing (`runs/make_signoff_3.rst`). Release 1.0 was built from commit
-43482e5 and described at commit b7a7a03. Release 1.1 narrows each slice's
-statistics readout to one registered 32-bit word and places the slice pins
-by where each bus goes at the top, which took the top's global routing from
-2,387 tracks over its adjusted capacity on 1,172 gcell edges to 2 tracks on
-2 edges (`runs/top_crossings_1.rst`, `runs/top_route_5.rst`). Those two
-edges keep one project item open in `signoff/pending`, so by the project's
-own rule the block is **not signed off**, although detailed routing closes
-with no violation. The base RTL of release 1.1 is that of commit 67496fb;
-the ECO revision is the patch in `eco/`. Commits after 79ee274 change only
-documents and run records.
+**Status.** Release 1.2 is built from the sources of commit ede5efb.
+One `make signoff` in a clean checkout of commit 943a59e built both
+revisions of both levels and gave SIGNOFF PASS for the slice in both
+revisions and for the base top, and passed every own check; the ECO top
+failed the slew limit at 22 pins, since its layout ECO had put one new cell
+175.7 um from its connections. ede5efb changes only how the top's ECO
+places its new cells; in the same checkout, updated to ede5efb, only the
+ECO top was rebuilt (every other layout kept its content) and its sign-off
+gave SIGNOFF PASS with the ECO own checks passing. `make release` ran the
+release bars at both levels and revisions on that build, and all four
+passed (`runs/make_signoff_4.rst`). No second whole `make signoff` from a
+clean checkout of ede5efb was run.
+
+Release 1.2 changes no function: it traces the cells that layout adds to
+the top and cuts them from 8,743 to 6,443 (`runs/top_cells_1.rst`). Two
+project items stay open in `signoff/pending`: the cells added, against a
+goal of at most 5,500, and the top's global routing, which ends 20 tracks
+over its adjusted capacity on 20 gcell edges (2 in release 1.1). So by the
+project's own rule the block is **not signed off**, although detailed
+routing closes with no violation. Release 1.1 was built from commit 79ee274
+and release 1.0 from commit 43482e5. The base RTL is that of commit
+67496fb; the ECO revision is the patch in `eco/`. Commits after ede5efb
+change only documents and run records.
 
 ## Targets and results
 
 Each figure names the run that made it; the records are in `runs/`. The
 sign-off figures come from the whole runs of the `signoff` command in the
-closing `make signoff` of commit 79ee274 (`make_signoff_3`). The function
+closing `make signoff` of commit 943a59e, and for the ECO top from its run
+again at ede5efb (`make_signoff_4`). The function
 figures come from the same runs and from `make ci`.
 
 | target | goal | `cre_slice` base | `cre_top` base | `cre_slice` ECO | `cre_top` ECO |
 |---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks |
-| setup at SS, `clk` 1176 ps | 0 ps or more | +50.3 ps | +106.8 ps | +50.5 ps | +106.8 ps |
-| hold at FF | 0 ps or more | +5.2 ps | +9.0 ps | +5.3 ps | +9.1 ps |
-| flat timing, slices included | 0 ps or more | | setup +78.8 ps SS, hold +10.0 ps FF | | setup +78.8 ps SS, hold +10.6 ps FF |
-| insertion delay, flat | 595 ps (714 `clk_lite`) | | 467.5 ps SS, 301.4 ps FF `clk`; 445.2 ps SS `clk_lite` | | 467.9 ps SS, 302.0 ps FF `clk`; 445.0 ps SS `clk_lite` |
-| skew, flat | 100 ps | 19.6 ps inside | 41.3 ps SS, 35.0 ps TT, 38.8 ps FF | | 41.7 ps SS, 39.3 ps FF |
-| slices' registers against the top's, flat (mean) | balanced | | +5.5 to +21.5 ps SS, -8.2 to +14.8 ps FF | | +5.7 to +21.7 ps SS, -8.0 to +15.0 ps FF |
-| global routing of the top | no edge over adjusted capacity | | 2 tracks over on 2 gcell edges (open) | | as base (layout ECO) |
+| setup at SS, `clk` 1176 ps | 0 ps or more (35 ps, release 1.2 goal) | +50.3 ps | +45.2 ps | +50.5 ps | +44.9 ps |
+| hold at FF | 0 ps or more (5 ps, release 1.2 goal) | +5.2 ps | +11.9 ps | +5.3 ps | +11.9 ps |
+| flat timing, slices included | 0 ps or more (35 and 5 ps, release 1.2 goal) | | setup +44.6 ps SS, hold +10.6 ps FF | | setup +44.3 ps SS, hold +10.6 ps FF |
+| insertion delay, flat | 595 ps (714 `clk_lite`) | | 487.3 ps SS, 324.7 ps FF `clk`; 469.1 ps SS `clk_lite` | | 487.6 ps SS, 324.8 ps FF `clk`; 469.4 ps SS `clk_lite` |
+| skew, flat | 100 ps | 19.6 ps inside | 50.7 ps SS, 54.0 ps TT, 54.5 ps FF | | 50.7 ps SS, 53.8 ps TT, 54.4 ps FF |
+| slices' registers against the top's, flat (mean) | balanced | | -9.3 to +9.8 ps SS, -15.4 to +5.1 ps FF | | -9.0 to +10.1 ps SS, -15.3 to +5.3 ps FF |
+| global routing of the top | no edge over adjusted capacity | | 20 tracks over on 20 gcell edges (open) | | as base (layout ECO) |
 | static IR drop | 1.0% slice, 2.0% top, 3% together | 0.657% | 1.550% (2.21% together) | 0.657% | 1.557% (2.21% together) |
-| power at SS, sustained workload | (estimate) | 33.5 mW | 206.0 mW | 33.6 mW | 206.9 mW |
+| power at SS, sustained workload | (estimate); the top's own before and after | 33.5 mW | 206.1 mW; top's own 5.29 mW (5.23 mW in release 1.1) | 33.6 mW | 207.0 mW; top's own 5.28 mW |
 | DRC, LVS, detailed routing | clean | clean | clean | clean | clean |
 | die area (locked goal) | 7,400 to 7,500 um2; 63,500 to 65,000 um2 | 7,449.5 um2 | 64,200.1 um2 | 7,449.5 um2 | 64,200.1 um2 |
-| ECO allowance per slice | 200 added, 400 moved | | | 148 added, 53 moved (113 remapped, 34 removed) | 9 added, 0 moved |
-| cells, planned size | 12,500 a slice, 16,500 top, about 110,000 placed | 12,513 synthesized, 13,638 placed | 15,975 synthesized, 24,718 placed (106,546 in all) | 12,781 synthesized, 13,752 placed | 15,901 synthesized, 24,727 placed (107,239 in all) |
+| ECO allowance per slice | 200 added, 400 moved | | | 148 added, 53 moved (113 remapped, 34 removed) | 8 added, 0 moved |
+| cells, planned size | 12,500 a slice, 16,500 top, about 110,000 placed | 12,513 synthesized, 13,638 placed | 15,975 synthesized, 22,418 placed (104,246 in all) | 12,781 synthesized, 13,752 placed | 15,901 synthesized, 22,426 placed (104,938 in all) |
+| cells added by layout at the top | at most 5,500 (release 1.2 goal) | | 6,443 (open; 8,743 in release 1.1) | | 8 by the layout ECO over the base |
 | SRAMs | 5 a slice, 30 in all | 5 | 30 in all | 5 | 30 in all |
 | utilization of the slice | 52% within 1.5 points, placed | 53.33% placed (53.62% routed) | | 53.33% placed (53.79% routed) | |
 | slice pins by destination | every bus on its edge | 200 south, 149 north, 9 west | | as base | |
@@ -70,30 +81,60 @@ padded.
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure and cause.
+Each stands in `signoff/pending` with its figure and cause, and
+`make top-goals` judges them on the built top.
 
-- `cre_top_routing`: global routing of the top ends 2 tracks over the
+- `cre_top_cells_added`: layout adds 6,443 cells to the top's 15,975
+  synthesized ones, against a goal of at most 5,500 (8,743 in release 1.1).
+  About 4,400 repeaters sit on nets that cross the die by plan: the
+  reduction's wide selects, the init engine's broadcast to the six slices,
+  and the slices' log and totals outputs. Hold needs one cell on each of about
+  700 ends, most behind the stream inputs, whose minimum delay counts from
+  the registers' mean clock arrival, and behind the slice outputs. Keeping
+  no buffers from timing-driven placement gave 5,758 added, but global
+  routing then ended 1,306 tracks over (`runs/top_cells_1.rst`).
+- `cre_top_routing`: global routing of the top ends 20 tracks over the
   adjusted capacity (the capacity less what the flow keeps for detailed
-  routing) on 2 gcell edges, one track each, both with free tracks. Both are
-  M4 edges in the south band below the east pin group of `u_slice1`.
-  Detailed routing of the same database closes with no violation. Taller
-  bands (the one step that the outline goal leaves) and the readout pins at
-  the west end of the south edge each gave a new placement that overflowed
-  elsewhere, and were dropped (`runs/top_route_5.rst`).
+  routing) on 20 gcell edges, one track each, all with free tracks, against 2
+  in release 1.1. The first route of the placed top is 4 over on 3 edges;
+  the whole re-route after the repair on global routes ends at 20. Detailed
+  routing closes with no violation. Release 1.1's settings reach 2 over with
+  2,300 more cells (`runs/top_route_5.rst`, `runs/top_cells_1.rst`).
+
+Cells that layout adds to the top, by the step that named them
+(`flow/scripts/cell_growth.py`; release 1.1 from its closing run, release
+1.2 from `make top-final` on 943a59e, which the clean run repeated):
+
+| step | release 1.1 | release 1.2 |
+|---|---|---|
+| setup repair, rebuffering | 4,596 | 3,538 |
+| hold repair | 1,099 | 944 |
+| slew and load buffering | 2,016 | 848 |
+| port buffers | 451 | 456 |
+| long-wire buffering | 333 | 379 |
+| clock tree | 172 | 215 |
+| setup repair, logic remapped | 501 | 204 |
+| tie cells and scan port buffers | 46 | 46 |
+| removed by repair | -471 | -187 |
+| placed cells | 24,718 | 22,418 |
+| added (placed less synthesized) | 8,743 | 6,443 |
 
 Weaknesses seen and not closed:
 
-- The top's worst setup paths run inside the reduction, whose picture select
-  `u_reduction.oldest_q` is one register that fans out to 174 pins across
-  the north band. Its slack follows where placement puts it: +46.3 ps in the
-  release 1.0 layout, and the paths from it are no longer the worst now
-  (`runs/top_route_5.rst`).
-- Setup rebuffering at the top did not fall with the shorter wires (4,596
-  cells against 3,774); it sits on the paths from the slices' totals and log
-  and inside the reduction, which the change did not shorten, and its cause
-  was not traced. Hold buffers on the extracted wires rose from 546 to 1,099.
+- The flat clock skew rose from 41.3 to 50.7 ps at SS and from 38.8 to
+  54.5 ps at FF (limit 100 ps); the top's own registers now spread from
+  444.3 to 487.3 ps at SS. We have not traced which step of the new flow
+  (recovery, or hold on the routed top) moved them.
+- The top's own power did not fall: 5.29 mW at SS on the workload against
+  5.23 mW (the top's sign-off power less its six slices).
+- The top's worst setup paths run inside the reduction and the log merge,
+  whose selects fan out across the north band or climb from the south band;
+  their slack follows placement (`runs/top_route_5.rst`,
+  `runs/top_cells_1.rst`).
+- The 546 hold buffers of the release 1.0 record were not reproduced by
+  rebuilding its sources (1,060); the cause is not found.
 - The slice's own hold margin at FF is +5.2 ps (release 1.0: +12.6 ps); flat
-  hold with the slices keeps +10.0 ps.
+  hold with the slices keeps +10.6 ps.
 - The output-register rule of the slice's floorplan check allows 36 um, a
   third of the slice's height; `init_req` stands 32.8 um from its pin
   (`runs/slice_pins_1.rst`).
@@ -117,8 +158,8 @@ slice through global placement with its constraint and floorplan checks,
 proves that netlist equal to the RTL, and runs the early sign-off of both
 levels, the four-state reset check, the saturation unit tests and the scan
 shift of every chain. It ends with a line `N passed, N failed`. From a
-fresh clone of 79ee274 with an empty `HOME`, `.ci/run` printed `12 passed,
-0 failed` after 28 minutes.
+fresh clone of 943a59e with an empty `HOME`, `.ci/run` printed `12 passed,
+0 failed`; its steps took 1,454 s.
 
 | target | what it does |
 |---|---|
@@ -130,6 +171,7 @@ fresh clone of 79ee274 with an empty `HOME`, `.ci/run` printed `12 passed,
 | `make eco-slice`, `make eco-top` | the layout ECO on the routed base databases |
 | `make signoff` | both revisions of every level from the sources, all four whole sign-off runs and the own checks |
 | `make views` | hand-off views of both revisions in `build/handoff/` |
+| `make release` | the sign-off command's release bars on the built layouts of both revisions and levels, after `make signoff` |
 | `make xcheck` | four-state reset simulation: no control output unknown after reset |
 | `make unit` | saturation tests of the accumulators and picture sums, and the register readout test |
 | `make scan-shift` | shifts patterns through all 30 scan chains |
@@ -138,6 +180,8 @@ fresh clone of 79ee274 with an empty `HOME`, `.ci/run` printed `12 passed,
 | `make targets` | size, utilization, shape, channels, SLVT share, layers and IR split |
 | `make top-crossings` | nets across each slice, column gap and the channel, by bus, on the top's global routes |
 | `make top-plan-image`, `make top-congestion-image` | the top's plan picture and its global-route congestion map |
+| `make top-goals` | the goals of the top's area recovery (cells added, setup and hold margins, routing), each missed one open only under its key in `signoff/pending` |
+| `make top-trace-slack`, `make top-trace-cells`, `make top-trace-hold`, `make top-net-layers` | the trace of the top's layout cells: slack by path class on the placement's estimate and routed, each added cell to its driver and loads, the hold path of each hold cell, routed length and RC by layer |
 
 Build results go to `build/`, which may be a link to a cache folder.
 

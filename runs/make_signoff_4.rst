@@ -110,6 +110,23 @@ The goals of the top's recovery (``make top-goals`` in this run):
 Afterwards ``make views`` in the same checkout wrote both revisions'
 hand-off views under ``build/handoff/``.
 
-Not covered by this record: a second whole ``make signoff`` from a clean
-checkout of ede5efb; the ECO top's steps ran again in the first checkout
-after the fix, as above.
+Confirmation: a second clean checkout, of d729133 (the sources of ede5efb
+with documents only after it), ran ``make signoff`` once from an empty
+build folder, 6 passed and 0 failed:
+
+.. code-block:: text
+
+   SIGNOFF PASS cre_slice-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cre_top-base: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cre_slice-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cre_top-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   PASS signoff-slice (657 s)
+   PASS signoff-top (1967 s)
+   PASS own-checks (368 s)
+   PASS signoff-eco-slice (845 s)
+   PASS signoff-eco-top (2013 s)
+   PASS own-checks-eco (390 s)
+   6 passed, 0 failed
+
+The release bars and ``make views`` were not run again in this second
+checkout; they ran on the first, whose layouts are the same.

@@ -22,8 +22,10 @@ places its new cells; in the same checkout, updated to ede5efb, only the
 ECO top was rebuilt (every other layout kept its content) and its sign-off
 gave SIGNOFF PASS with the ECO own checks passing. `make release` ran the
 release bars at both levels and revisions on that build, and all four
-passed (`runs/make_signoff_4.rst`). No second whole `make signoff` from a
-clean checkout of ede5efb was run.
+passed. A second `make signoff` from a clean checkout of the same sources
+(commit d729133, documents only after ede5efb) then gave SIGNOFF PASS four
+times with every own check passing, 6 passed and 0 failed
+(`runs/make_signoff_4.rst`).
 
 Release 1.2 changes no function: it traces the cells that layout adds to
 the top and cuts them from 8,743 to 6,443 (`runs/top_cells_1.rst`). Two

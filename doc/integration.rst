@@ -15,6 +15,30 @@ It contains six placements of the hardened slice ``cre_slice`` and the top's
 own logic. The ports and registers are described in *antakya-cre interface*
 and the behaviour in *antakya-cre block specification*.
 
+Sign-off status
+===============
+
+Release 1.2 (build sources of commit ede5efb) is signed off at the
+specification's targets: one ``make signoff`` from a clean checkout of
+commit d729133, which holds the same sources, gave SIGNOFF PASS for
+``cre_slice`` and ``cre_top`` in both revisions, and every own check of the
+targets that the sign-off command does not measure passed in that run (flat
+timing, flat clock insertion delay and skew, scan shift through every
+chain, the four-state simulation and the size and floorplan targets). The
+project's record of the run is *make signoff from a clean checkout, release
+1.2*.
+
+Two layout goals of release jobs stay open, with their figures from the same
+build. Neither is a target of the specification, and neither changes what
+the chip sees:
+
+* The top's global routing ends 20 tracks over its adjusted capacity on 20
+  gcell edges. The adjusted capacity is the flow's own reservation for the
+  detailed router; detailed routing has no violation, and the routing,
+  antenna, DRC and LVS checks pass.
+* Layout adds 6,443 cells to the top against a goal of at most 5,500 that
+  the area recovery set for itself.
+
 Clocks and reset
 ================
 

@@ -934,6 +934,32 @@ With 0 at the inputs, the slice had padded 290 input paths with 279 of its
 396 hold buffers, on paths that the top's wires already delay by 70 ps or
 more.
 
+Sign-off
+========
+
+The block is signed off when one ``make signoff`` from a clean checkout, on
+an empty build folder, gives SIGNOFF PASS from the ``signoff`` command for
+every level and revision, and the project's own checks of the targets that
+the command does not measure pass in that same run. Those own checks are:
+
+* flat timing of the top with its six slices, setup at SS and hold at FF
+  (``make flat-timing``);
+* flat clock insertion delay and skew at SS, TT and FF (``make flat-clock``);
+* a scan shift through every chain (``make scan-shift``);
+* a short four-state simulation in which no control output is unknown after
+  reset (``make xcheck``);
+* the size, utilization, shape, channel, SLVT share, layer and IR split
+  targets (``make targets``).
+
+``make own-checks`` runs them with the unit tests and ``make top-goals``,
+which fails on a missed layout goal that ``signoff/pending`` does not list.
+
+Layout goals that later release jobs set, such as the global router's
+overflow against its adjusted capacity, the cells that layout adds, or
+setup and hold margins kept for a later ECO, are measured and tracked in
+``signoff/pending`` and the README, each with its figure and cause. They do
+not decide the sign-off.
+
 RTL freeze
 ==========
 

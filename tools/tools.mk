@@ -29,8 +29,20 @@ SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFL* DFF
 # A late derate 5% over the layout's, for what placement loses
 SYNTH_LATE_DERATE ?= 1.10
 
+# Cells that layout may add or swap to: every threshold, since the repairs
+# use LVT and SLVT where setup needs them. Checks that read a layout's
+# netlist (constraints, equivalence, scan shift, ECO dumps) take these.
+LAYOUT_VT ?= RVT LVT SLVT
+LAYOUT_LIBS ?= $(foreach vt,$(LAYOUT_VT),$(wildcard $(KIT_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+  $(KIT_LIB)/fakeregfile_128x64.lib $(KIT_LIB)/fakeram_256x64.lib
+
+# The clock that synthesis maps for: the 850 MHz grade's period in ps, so that
+# the netlist and its area stay those of release 1.2; layout closes at the
+# faster grade (CRE_CLK_PERIOD in the layout settings).
+SYNTH_CLK_PERIOD ?= 1176
+
 export SYNTH_LIBS SYNTH_LEFS SYNTH_DONT_USE SYNTH_LATE_DERATE
-SYNTH_RUN = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH) tools/synth.tcl
+SYNTH_RUN = SYNTH_THREADS=$(TOOL_THREADS) CRE_CLK_PERIOD=$(SYNTH_CLK_PERIOD) $(SYNTH) tools/synth.tcl
 
 # Layout
 # The flow of OpenROAD-flow-scripts, run on the router. A fixed thread count
@@ -43,7 +55,8 @@ LAYOUT_RUN = $(PNR) -threads $(TOOL_THREADS) -exit
 # $(EQUIV_RUN) WORK TOP NETLIST STAGES writes the RTL reference and the job
 # file into WORK and runs the proof; only exit 0 passes. SYNTH_SOURCES,
 # EQUIV_CLOCKS, EQUIV_CONSTANTS and EQUIV_REMOVED_PORTS describe the design.
-EQUIV_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_THREADS=$(TOOL_THREADS) sh tools/equiv.sh
+EQUIV_LIBS ?= $(LAYOUT_LIBS)
+EQUIV_RUN = SYNTH_LIBS="$(EQUIV_LIBS)" SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_THREADS=$(TOOL_THREADS) sh tools/equiv.sh
 
 # Simulation
 SIM_RUN = $(SIM) sim

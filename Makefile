@@ -4,6 +4,14 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
+# Speed grades. Each built layout is signed off at 850 MHz (cre_slice,
+# cre_top) and at 935 MHz (cre_slice_935, cre_top_935). Layout closes at the
+# faster grade, and the checks of a layout read the constraints at its clock;
+# each grade's own checks set the period that they judge.
+GRADE_850_PERIOD := 1176
+GRADE_935_PERIOD := 1069
+export CRE_CLK_PERIOD ?= $(GRADE_935_PERIOD)
+
 include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk
@@ -15,7 +23,7 @@ include flow/targets.mk
 include tests/scan.mk
 include flow/flat.mk
 
-.PHONY: all ci model-test cases cases-check function-slice function-top signoff signoff-slice signoff-top release \
+.PHONY: all ci model-test cases cases-check designs designs-check function-935 function-slice function-top signoff signoff-slice signoff-top release \
   release-slice release-top release-eco-slice release-eco-top \
   own-checks views clean
 
@@ -33,6 +41,14 @@ cases:
 cases-check: cases
 	git diff --exit-code -- rtl/cre_tables_pkg.sv tests/cases
 
+# The 935 MHz design descriptions must be what their generator writes from
+# the 850 MHz ones.
+designs:
+	$(PYTHON) scripts/grade_designs.py
+
+designs-check: designs
+	git diff --exit-code -- design_935.json designs/cre_slice_935.json
+
 # Sign-off groups that need only the sources
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -42,16 +58,23 @@ function-slice:
 function-top:
 	$(SIGNOFF) run signoff/cre_top.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/function-top
 
+# The lock on the 935 MHz configurations, which share the sources
+function-935:
+	$(SIGNOFF) run signoff/cre_slice_935.toml --only lock --out build/signoff/function-slice-935
+	$(SIGNOFF) run signoff/cre_top_935.toml --only lock --out build/signoff/function-top-935
+
 # The test command of the repository
 ci:
-	scripts/run_steps.sh model-test cases-check unit xcheck function-slice function-top function-eco ci-slice-place \
+	scripts/run_steps.sh model-test cases-check designs-check unit xcheck function-slice function-top function-935 \
+	  function-eco ci-slice-place \
 	  slice-check slice-early top-early scan-shift
 
 # Every level of both revisions from the sources to GDS, the whole sign-off
 # of each, and the project's own checks. Runs outside CI; its failures are
 # the next work.
 signoff:
-	scripts/run_steps.sh signoff-slice signoff-top own-checks signoff-eco-slice signoff-eco-top own-checks-eco
+	scripts/run_steps.sh signoff-slice signoff-top own-checks own-checks-935 signoff-eco-slice signoff-eco-top \
+	  own-checks-eco own-checks-eco-935
 
 # The release bars on the built layouts of both revisions and levels, where
 # any open item fails. Run after make signoff, on the same build.
@@ -59,41 +82,80 @@ release:
 	scripts/run_steps.sh release-slice release-top release-eco-slice release-eco-top
 
 release-slice:
-	$(SIGNOFF) run signoff/cre_slice.toml --release -j $(SIGNOFF_CORES) --out build/signoff/cre_slice-release
+	$(call signoff_grades,cre_slice,release,--release)
 
 release-top:
-	$(SIGNOFF) run signoff/cre_top.toml --release -j $(SIGNOFF_CORES) --out build/signoff/cre_top-release
+	$(call signoff_grades,cre_top,release,--release)
 
 release-eco-slice:
-	$(ECO_SIGNOFF) signoff/cre_slice.toml --release --out build/signoff/cre_slice-eco-release
+	$(call signoff_grades,cre_slice,eco-release,--release $(ECO_VARIANT))
 
 release-eco-top:
-	$(ECO_SIGNOFF) signoff/cre_top.toml --release --out build/signoff/cre_top-eco-release
+	$(call signoff_grades,cre_top,eco-release,--release $(ECO_VARIANT))
 
+# $(call signoff_grades,LEVEL,RUN,OPTIONS): the runs of both grades of one
+# level side by side, into build/signoff/LEVEL-RUN and LEVEL_935-RUN, each
+# with its log beside its folder. It fails when either run fails.
+define signoff_grades
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/$(1).toml $(3) -j $(SIGNOFF_CORES) --out build/signoff/$(1)-$(2) \
+	  > build/signoff/$(1)-$(2).log 2>&1 & first=$$!; \
+	$(SIGNOFF) run signoff/$(1)_935.toml $(3) -j $(SIGNOFF_CORES) --out build/signoff/$(1)_935-$(2) \
+	  > build/signoff/$(1)_935-$(2).log 2>&1 & second=$$!; \
+	wait $$first; first=$$?; wait $$second; second=$$?; \
+	tail -n 6 build/signoff/$(1)-$(2).log build/signoff/$(1)_935-$(2).log; \
+	test $$first = 0 && test $$second = 0
+endef
+
+# The whole runs of a level in both grades. The top's runs count the slices
+# from the slice's runs of the same grade and revision.
 signoff-slice: slice-final slice-views
-	$(SIGNOFF) run signoff/cre_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/cre_slice-full
+	$(call signoff_grades,cre_slice,base,)
 
 signoff-top: top-final top-gds
-	$(SIGNOFF) run signoff/cre_top.toml -j $(SIGNOFF_CORES) --out build/signoff/cre_top-full
+	$(call signoff_grades,cre_top,base,)
 
+# Own checks of each grade on its runs. Scan shift, the four-state simulation
+# and the unit tests do not depend on the clock and run once.
 own-checks:
 	scripts/run_steps.sh scan-shift xcheck unit flat-timing flat-clock targets top-goals
 
+own-checks-935:
+	scripts/run_steps.sh flat-timing-935 flat-clock-935 targets-935
+
+GRADE_935_FLAT = FLAT_WORK=build/flat_935 FLAT_CLK_PERIOD=$(GRADE_935_PERIOD) \
+  FLAT_TOP_RUN=build/signoff/cre_top_935-base FLAT_SLICE_RUN=build/signoff/cre_slice_935-base
+
+.PHONY: own-checks-935 flat-timing-935 flat-clock-935 targets-935
+flat-timing-935:
+	$(MAKE) --no-print-directory flat-timing $(GRADE_935_FLAT)
+
+flat-clock-935:
+	$(MAKE) --no-print-directory flat-clock $(GRADE_935_FLAT)
+
+targets-935:
+	$(MAKE) --no-print-directory targets TARGETS_REPORTS="--slice-report build/signoff/cre_slice_935-base/report.json \
+	  --top-report build/signoff/cre_top_935-base/report.json"
+
 # The ECO revision: the patch on a copy of the sources, the layout ECO on the
 # routed base databases, and the same checks
-ECO_SIGNOFF = $(SIGNOFF) run -D variant=eco -D work=build/eco -j $(SIGNOFF_CORES)
+ECO_VARIANT = -D variant=eco -D work=build/eco
 
 signoff-eco-slice: eco-slice eco-slice-views
-	$(ECO_SIGNOFF) signoff/cre_slice.toml --out build/signoff/cre_slice-eco-full
+	$(call signoff_grades,cre_slice,eco,$(ECO_VARIANT))
 
 signoff-eco-top: eco-top
-	$(ECO_SIGNOFF) signoff/cre_top.toml --out build/signoff/cre_top-eco-full
+	$(call signoff_grades,cre_top,eco,$(ECO_VARIANT))
 
 own-checks-eco:
 	scripts/run_steps.sh eco-slice-layout-equiv eco-top-layout-equiv eco-scan-shift xcheck-eco \
 	  flat-timing-eco flat-clock-eco targets-eco
 
+own-checks-eco-935:
+	scripts/run_steps.sh flat-timing-eco-935 flat-clock-eco-935 targets-eco-935
+
 .PHONY: signoff-eco-slice signoff-eco-top own-checks-eco xcheck-eco flat-timing-eco flat-clock-eco targets-eco
+.PHONY: own-checks-eco-935 flat-timing-eco-935 flat-clock-eco-935 targets-eco-935
 
 xcheck-eco: $(ECO_SRC_FILES)
 	@mkdir -p build/eco/xcheck
@@ -102,20 +164,37 @@ xcheck-eco: $(ECO_SRC_FILES)
 
 flat-timing-eco:
 	$(MAKE) --no-print-directory flat-timing FLAT_WORK=build/eco/flat \
-	  FLAT_TOP_RUN=build/signoff/cre_top-eco-full FLAT_SLICE_RUN=build/signoff/cre_slice-eco-full
+	  FLAT_TOP_RUN=build/signoff/cre_top-eco FLAT_SLICE_RUN=build/signoff/cre_slice-eco
 
 flat-clock-eco:
 	$(MAKE) --no-print-directory flat-clock FLAT_WORK=build/eco/flat \
-	  FLAT_TOP_RUN=build/signoff/cre_top-eco-full FLAT_SLICE_RUN=build/signoff/cre_slice-eco-full
+	  FLAT_TOP_RUN=build/signoff/cre_top-eco FLAT_SLICE_RUN=build/signoff/cre_slice-eco
+
+GRADE_935_ECO_FLAT = FLAT_WORK=build/eco/flat_935 FLAT_CLK_PERIOD=$(GRADE_935_PERIOD) \
+  FLAT_TOP_RUN=build/signoff/cre_top_935-eco FLAT_SLICE_RUN=build/signoff/cre_slice_935-eco
+
+flat-timing-eco-935:
+	$(MAKE) --no-print-directory flat-timing $(GRADE_935_ECO_FLAT)
+
+flat-clock-eco-935:
+	$(MAKE) --no-print-directory flat-clock $(GRADE_935_ECO_FLAT)
+
+ECO_TARGETS = TARGETS_SLICE_DEF=build/eco/cre_slice/final.def TARGETS_TOP_DEF=build/eco/cre_top/final.def \
+  TARGETS_SLICE_LEF=build/eco/cre_slice/views/cre_slice.lef
 
 targets-eco:
-	$(MAKE) --no-print-directory targets TARGETS_SLICE_DEF=build/eco/cre_slice/final.def \
-	  TARGETS_TOP_DEF=build/eco/cre_top/final.def TARGETS_SLICE_LEF=build/eco/cre_slice/views/cre_slice.lef \
-	  TARGETS_REPORTS="--slice-report build/signoff/cre_slice-eco-full/report.json \
-	  --top-report build/signoff/cre_top-eco-full/report.json"
+	$(MAKE) --no-print-directory targets $(ECO_TARGETS) \
+	  TARGETS_REPORTS="--slice-report build/signoff/cre_slice-eco/report.json \
+	  --top-report build/signoff/cre_top-eco/report.json"
+
+targets-eco-935:
+	$(MAKE) --no-print-directory targets $(ECO_TARGETS) \
+	  TARGETS_REPORTS="--slice-report build/signoff/cre_slice_935-eco/report.json \
+	  --top-report build/signoff/cre_top_935-eco/report.json"
 
 # Hand-off views of both revisions and levels: GDS, DEF, LEF, Liberty per
-# corner, netlist, SPEF and SDC
+# corner, netlist, SPEF, and the function SDC of each speed grade with the
+# shift SDC
 HANDOFF := build/handoff
 ECO_TOP_VIEWS := $(ECO_LAYOUT_TOP)/views
 ECO_TOP_VIEW_FILES := $(ECO_TOP_VIEWS)/cre_top.lef $(ECO_TOP_VIEWS)/cre_top_slow.lib \
@@ -142,10 +221,14 @@ views: slice-final slice-views top-final top-gds top-views eco-slice eco-slice-v
 	  $(ECO_LAYOUT_SLICE)/final.spef $(ECO_SLICE_VIEW_FILES) $(HANDOFF)/eco/cre_slice/
 	cp $(ECO_LAYOUT_TOP)/final.gds $(ECO_LAYOUT_TOP)/final.def $(ECO_LAYOUT_TOP)/final.v \
 	  $(ECO_LAYOUT_TOP)/final.spef $(ECO_TOP_VIEW_FILES) $(HANDOFF)/eco/cre_top/
-	for revision in base eco; do \
-	  cp constraints/cre_slice/func.sdc constraints/cre_slice/shift.sdc $(HANDOFF)/$$revision/cre_slice/; \
-	  cp constraints/cre_top/func.sdc constraints/cre_top/shift.sdc $(HANDOFF)/$$revision/cre_top/; \
-	done
+	for revision in base eco; do for level in cre_slice cre_top; do \
+	  cp constraints/$$level/shift.sdc $(HANDOFF)/$$revision/$$level/; \
+	  for grade in 850:$(GRADE_850_PERIOD) 935:$(GRADE_935_PERIOD); do \
+	    { echo "# $$level, mode func, $${grade%%:*} MHz speed grade: clk at $${grade##*:} ps"; \
+	      echo "set ::env(CRE_CLK_PERIOD) $${grade##*:}"; cat constraints/$$level/func.sdc; } \
+	      > $(HANDOFF)/$$revision/$$level/func_$${grade%%:*}.sdc; \
+	  done; \
+	done; done
 	ls -l $(HANDOFF)/*/*
 
 clean:

@@ -6,7 +6,7 @@ ECO_WORK := build/eco
 ECO_SRC := $(ECO_WORK)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/cells/*.sv))
-ECO_DESIGNS := design.json designs/cre_slice.json
+ECO_DESIGNS := design.json designs/cre_slice.json design_935.json designs/cre_slice_935.json
 ECO_SRC_FILES := $(addprefix $(ECO_SRC)/,$(ECO_COPIED) $(ECO_DESIGNS))
 
 ECO_SLICE_WORK := $(ECO_WORK)/cre_slice

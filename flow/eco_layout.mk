@@ -39,10 +39,10 @@ define eco_changes
 	ECO_DUMP_ODB=$(2) ECO_DUMP_FILE=$(4)/base.dump $(LAYOUT_RUN) flow/scripts/eco_dump.tcl \
 	  > $(4)/base_dump.log 2>&1 || { tail -20 $(4)/base_dump.log; exit 1; }
 	ECO_DUMP_NETLIST=$(3) ECO_DUMP_TOP=$(1) ECO_DUMP_FILE=$(4)/patched.dump ECO_DUMP_LEFS="$(ECO_DUMP_LEFS) $(6)" \
-	  ECO_DUMP_LIBS="$(SYNTH_LIBS) $(5)" $(LAYOUT_RUN) flow/scripts/eco_dump.tcl \
+	  ECO_DUMP_LIBS="$(LAYOUT_LIBS) $(5)" $(LAYOUT_RUN) flow/scripts/eco_dump.tcl \
 	  > $(4)/patched_dump.log 2>&1 || { tail -20 $(4)/patched_dump.log; exit 1; }
 	python3 flow/scripts/eco_diff.py --base $(4)/base.dump --patched $(4)/patched.dump \
-	  --liberty $(SYNTH_LIBS) $(5) --tcl $(4)/changes.tcl --report $(4)/changes.txt $(7)
+	  --liberty $(LAYOUT_LIBS) $(5) --tcl $(4)/changes.tcl --report $(4)/changes.txt $(7)
 endef
 
 # $(call eco_layout,FLOW,BASE_RESULTS,RESULTS,DIFF_DIR,REPAIR): patch, place,
@@ -231,15 +231,16 @@ eco-top: $(ECO_TOP_OUTPUTS) $(ECO_LAYOUT_TOP)/final.gds
 
 # The ECO top's netlist proved against the patched netlist of synthesis, with
 # the slices compared at their pins and the test inputs held at 0
-ECO_TOP_EQUIV_LIBS = $(SYNTH_LIBS) $(CURDIR)/$(ECO_SLICE_LIB)
+ECO_TOP_EQUIV_LIBS = $(LAYOUT_LIBS) $(CURDIR)/$(ECO_SLICE_LIB)
 
 $(ECO_LAYOUT_TOP)/equiv.v: $(ECO_LAYOUT_TOP)/final.odb flow/scripts/write_netlist.tcl
 	NETLIST_ODB=$< NETLIST_FILE=$@ $(LAYOUT_RUN) flow/scripts/write_netlist.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
 
 .PHONY: eco-top-layout-equiv eco-scan-shift
+eco-top-layout-equiv: EQUIV_LIBS = $(ECO_TOP_EQUIV_LIBS)
 eco-top-layout-equiv: $(ECO_LAYOUT_TOP)/equiv.v
-	SYNTH_LIBS="$(ECO_TOP_EQUIV_LIBS)" SYNTH_SOURCES="$(ECO_LAYOUT_TOP_NETLIST)" EQUIV_CLOCKS=clk \
+	SYNTH_SOURCES="$(ECO_LAYOUT_TOP_NETLIST)" EQUIV_CLOCKS=clk \
 	  EQUIV_CONSTANTS="scan_en=0 test_mode=0" EQUIV_REMOVED_PORTS=scan_out \
 	  $(EQUIV_RUN) $(ECO_LAYOUT_TOP)/layout_equiv cre_top $< $(ECO_LAYOUT_TOP)/synth/stages
 

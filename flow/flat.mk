@@ -2,8 +2,10 @@
 # netlists and parasitics of each level's last whole sign-off run
 
 FLAT_WORK ?= build/flat
-FLAT_TOP_RUN ?= build/signoff/cre_top-full
-FLAT_SLICE_RUN ?= build/signoff/cre_slice-full
+FLAT_TOP_RUN ?= build/signoff/cre_top-base
+FLAT_SLICE_RUN ?= build/signoff/cre_slice-base
+# The speed grade's clk period in ps that the constraints take (850 MHz)
+FLAT_CLK_PERIOD ?= 1176
 FLAT_TIMING_MODES ?= func shift
 FLAT_TIMING_CORNERS ?= SS FF
 FLAT_CLOCK_CORNERS ?= SS TT FF
@@ -33,7 +35,7 @@ $(FLAT_WORK)/lib/asap7sc7p5t_SEQ_%.lib: $(KIT_LIB)/asap7sc7p5t_SEQ_%.lib
 # One session for each mode and corner. $(call flat_session,SCRIPT,MODE,CORNER,NAME)
 # runs it, keeps its log and report under NAME, and prints its items. A session
 # that ends with an error and no failed item is a failure too.
-flat_session = FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_TOP=cre_top FLAT_BLOCK=cre_slice FLAT_BLOCK_COUNT=6 FLAT_CLOCK_PORT=clk \
+flat_session = CRE_CLK_PERIOD=$(FLAT_CLK_PERIOD) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_TOP=cre_top FLAT_BLOCK=cre_slice FLAT_BLOCK_COUNT=6 FLAT_CLOCK_PORT=clk \
   FLAT_LIBS="$(call flat_libs,$(3))" FLAT_SDC=constraints/cre_top/$(2).sdc \
   FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v FLAT_BLOCK_NETLIST=$(FLAT_SLICE_RUN)/layout/final.v \
   FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(3).spef FLAT_BLOCK_SPEF=$(FLAT_SLICE_RUN)/parasitics/$(3).spef \

@@ -136,11 +136,11 @@ $(SLICE_VIEW_FILES) &: $(SLICE_WORK)/views.sha
 # reads it, function with the test inputs free as the flow reads it, and
 # shift), then the floorplan and scan targets.
 define slice_stage_checks
-	CHECK_ODB=$(1) CHECK_SDC=$(SLICE_SDC) CHECK_LIBS="$(SYNTH_LIBS)" \
+	CHECK_ODB=$(1) CHECK_SDC=$(SLICE_SDC) CHECK_LIBS="$(LAYOUT_LIBS)" \
 	  $(LAYOUT_RUN) flow/scripts/check_constraints.tcl
-	FLOW_TEST_FREE=1 CHECK_ODB=$(1) CHECK_SDC=$(SLICE_SDC) CHECK_LIBS="$(SYNTH_LIBS)" \
+	FLOW_TEST_FREE=1 CHECK_ODB=$(1) CHECK_SDC=$(SLICE_SDC) CHECK_LIBS="$(LAYOUT_LIBS)" \
 	  $(LAYOUT_RUN) flow/scripts/check_constraints.tcl
-	CHECK_ODB=$(1) CHECK_SDC=$(SLICE_SHIFT_SDC) CHECK_LIBS="$(SYNTH_LIBS)" \
+	CHECK_ODB=$(1) CHECK_SDC=$(SLICE_SHIFT_SDC) CHECK_LIBS="$(LAYOUT_LIBS)" \
 	  $(LAYOUT_RUN) flow/scripts/check_constraints.tcl
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  SLICE_ODB=$(CURDIR)/$(1) SLICE_CHECK_STAGE=$(2)
@@ -186,10 +186,11 @@ slice-check: $(SLICE_RESULTS)/3_place.odb
 
 slice-early: $(SLICE_WORK)/cre_slice_placed.def
 	signoff run signoff/cre_slice.toml --early $<
+	signoff run signoff/cre_slice_935.toml --early $<
 
 # The whole sign-off run on the routed slice
 slice-signoff: $(SLICE_WORK)/final.def $(SLICE_WORK)/final.gds
-	$(SIGNOFF) run signoff/cre_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/cre_slice-full
+	$(SIGNOFF) run signoff/cre_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/cre_slice-base
 
 # CI: synthesis, floorplan and global placement of the slice, the checks of
 # that stage, and the proof of its netlist against the RTL

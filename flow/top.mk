@@ -163,6 +163,7 @@ top-timing: $(TOP_RESULTS)/3_place.odb
 # Constraints and taps of the placed top, as CI runs them
 top-early: $(TOP_WORK)/cre_top_placed.def
 	signoff run signoff/cre_top.toml --early $<
+	signoff run signoff/cre_top_935.toml --early $<
 
 FORCE:
 
@@ -242,8 +243,8 @@ top-net-layers:
 # Goals of the top's area and power recovery, on the built top, its sign-off
 # reports and the flat timing; a missed goal is open only under its key in
 # signoff/pending
-TOP_GOALS_SIGNOFF ?= build/signoff/cre_top-full
-TOP_GOALS_SLICE_SIGNOFF ?= build/signoff/cre_slice-full
+TOP_GOALS_SIGNOFF ?= build/signoff/cre_top-base
+TOP_GOALS_SLICE_SIGNOFF ?= build/signoff/cre_slice-base
 .PHONY: top-goals
 top-goals:
 	$(PYTHON) flow/scripts/top_goals.py --synth $(TOP_NETLIST) --routed $(TOP_RESULTS)/6_final.v \

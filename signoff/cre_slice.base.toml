@@ -1,2 +1,2 @@
 # cre_slice, base revision
-design = "designs/cre_slice.json"
+design = "designs/cre_slice$grade.json"

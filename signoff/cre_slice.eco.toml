@@ -1,5 +1,5 @@
 # cre_slice, ECO revision: -D variant=eco -D work=build/eco
-design = "build/eco/src/designs/cre_slice.json"
+design = "build/eco/src/designs/cre_slice$grade.json"
 
 # The layout ECO starts from the routed base slice. Its eight new select
 # flops join existing clk leaves, so they are new sinks of the frozen tree.

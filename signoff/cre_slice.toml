@@ -1,59 +1,18 @@
-include = ["signoff/cre_slice.limits.toml", "signoff/cre_slice.$variant.toml"]
+include = ["signoff/cre_slice.limits.toml", "signoff/cre_slice.layout.toml", "signoff/cre_slice.$variant.toml"]
 name = "cre_slice-$variant"
 
-# The ECO variant builds under build/eco: -D variant=eco -D work=build/eco
+# cre_slice in the 850 MHz speed grade, on the same built files as the other
+# grade. The ECO variant builds under build/eco: -D variant=eco -D work=build/eco
 [vars]
 variant = "base"
 work = "build"
-
-[files]
-synth = "$work/cre_slice/synth/cre_slice.v"
-def = "$work/cre_slice/final.def"
-gds = "$work/cre_slice/final.gds"
+grade = ""
 
 [[mode]]
 name = "func"
 sdc = ["constraints/cre_slice/func.sdc"]
+vars = { CRE_CLK_PERIOD = "1176" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/cre_slice/shift.sdc"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["macros/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["macros/fakeram_256x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after the first global placement"
-
-# Port budgets of the slice constraints: the top's registers take 60% of the
-# period in function and of the scan clock in shift. Data inputs change no
-# earlier than 40 ps after the mean arrival, from the top's measured paths.
-[[timing.port]]
-name = "*"
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.040, 0.706]
-output_ns = [0.0, 0.706]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.040, 6.0]
-output_ns = [0.0, 6.0]
-
-[[allow]]
-what = "unread_input"
-names = ["bin_tdata[13]", "bin_tdata[14]", "bin_tdata[15]"]
-reason = "bits 15:13 of a bin beat are reserved and ignored by the specification"

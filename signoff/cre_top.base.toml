@@ -1,2 +1,2 @@
 # cre_top, base revision
-design = "design.json"
+design = "design$grade.json"

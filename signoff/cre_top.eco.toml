@@ -1,5 +1,5 @@
 # cre_top, ECO revision: -D variant=eco -D work=build/eco
-design = "build/eco/src/design.json"
+design = "build/eco/src/design$grade.json"
 
 # The top changes only in the revision field of PARAMS, which reads 1, so
 # every cell keeps its place and connections but for the read-data bit 16.

@@ -12,7 +12,7 @@ VERILATOR ?= verilator
 # Cell models
 # Liberty gives every cell but the clock gate, whose model comes from the
 # bench. The SRAMs use the project's own models.
-SCAN_CELL_LIBS = $(filter-out %/fakeregfile_128x64.lib %/fakeram_256x64.lib,$(SYNTH_LIBS))
+SCAN_CELL_LIBS = $(filter-out %/fakeregfile_128x64.lib %/fakeram_256x64.lib,$(LAYOUT_LIBS))
 SCAN_MODELS = rtl/cre_pkg.sv $(SCAN_WORK)/cells.v tb/cells/ICGx1_ASAP7_75t_R.sv \
   macros/fakeregfile_128x64.sv macros/fakeram_256x64.sv
 SCAN_SLICE_FILES = $(SCAN_MODELS) $(SCAN_WORK)/cre_slice.v tests/scan/scan_shift_tb.sv

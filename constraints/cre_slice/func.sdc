@@ -1,7 +1,15 @@
 # cre_slice, mode func (ps, fF)
 
 # Clock
-create_clock -name clk -period 1176 [get_ports clk]
+# The core clock's period in ps comes from the speed grade: 1176 at 850 MHz
+# and 1069 at 935 MHz. Each grade's sign-off configuration sets
+# CRE_CLK_PERIOD for its modes, and the layout flow sets it to the grade that
+# the layout is closed at.
+if {![info exists ::env(CRE_CLK_PERIOD)]} {
+  error "CRE_CLK_PERIOD, the clk period in ps of the speed grade, is not set"
+}
+set clk_period $::env(CRE_CLK_PERIOD)
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -27,10 +35,11 @@ set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
 # Every slice port meets a register of the top, whose wire may cross a slice
-# and a channel, so the top takes 60% of the period and the slice the rest.
+# and a channel, so the top takes 60% of the period and the slice the rest:
+# 706 ps at 850 MHz and 641 ps at 935 MHz.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set port_budget 706
+set port_budget [expr {round(0.6 * $clk_period)}]
 
 # Data inputs change no earlier than 40 ps after the mean arrival at FF: the
 # top's launching register and its shortest wire, measured flat, leave more

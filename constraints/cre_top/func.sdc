@@ -1,7 +1,15 @@
 # cre_top, mode func (ps, fF)
 
 # Clocks
-create_clock -name clk -period 1176 [get_ports clk]
+# The core clock's period in ps comes from the speed grade: 1176 at 850 MHz
+# and 1069 at 935 MHz. Each grade's sign-off configuration sets
+# CRE_CLK_PERIOD for its modes, and the layout flow sets it to the grade that
+# the layout is closed at.
+if {![info exists ::env(CRE_CLK_PERIOD)]} {
+  error "CRE_CLK_PERIOD, the clk period in ps of the speed grade, is not set"
+}
+set clk_period $::env(CRE_CLK_PERIOD)
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # The divider's gate opens on every other clk cycle, so its output is high for
 # the first half of those cycles.
@@ -101,5 +109,5 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # rst_n is asynchronous and enters a two-register synchronizer, so it has no
 # hold check and only a bound on its wire.
 set_input_delay -clock clk 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

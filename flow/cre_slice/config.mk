@@ -11,8 +11,14 @@ export SYNTH_NETLIST_FILES = $(SLICE_ROOT)/build/cre_slice/synth/cre_slice.v
 export SDC_FILE = $(SLICE_ROOT)/constraints/cre_slice/func.sdc
 export FLOW_TEST_FREE = 1
 
-# Thresholds and corners, as in synthesis
-export ASAP7_USE_VT = RVT LVT
+# Thresholds, clock and corners
+# The layout is closed at the faster speed grade, 935 MHz (1069 ps), and
+# signed off at both; synthesis keeps the 850 MHz clock (SYNTH_CLK_PERIOD),
+# so that the netlist and its area stay those of release 1.2.
+export CRE_CLK_PERIOD = 1069
+# Thresholds: RVT first, which gives the flops, and LVT and SLVT for the
+# repairs to swap to where setup needs them
+export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_MACRO_LIBS)
@@ -90,6 +96,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_ROOT)/flow/scripts/slice_repair.tcl
 export SLICE_SDC_FILE = $(SLICE_ROOT)/constraints/cre_slice/func.sdc
 export HOLD_SLACK_MARGIN = 10
+# Setup is repaired to 30 ps beyond the period, the room that the ECO's
+# forwarding mux takes on the state loop, whose placement and tree it freezes
+export SETUP_SLACK_MARGIN = 30
 export SLICE_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # Routing

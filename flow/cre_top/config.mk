@@ -17,7 +17,13 @@ export SYNTH_NETLIST_FILES = $(TOP_ROOT)/build/cre_top/synth/cre_top.v
 export SDC_FILE = $(TOP_ROOT)/constraints/cre_top/func.sdc
 export TOP_SDC = $(SDC_FILE)
 export FLOW_TEST_FREE = 1
-export ASAP7_USE_VT = RVT LVT
+# The layout is closed at the faster speed grade, 935 MHz (1069 ps), and
+# signed off at both; synthesis keeps the 850 MHz clock (SYNTH_CLK_PERIOD),
+# so that the netlist and its area stay those of release 1.2.
+export CRE_CLK_PERIOD = 1069
+# Thresholds: RVT first, which gives the flops, and LVT and SLVT for the
+# repairs to swap to where setup needs them
+export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_LIB_SLOW)

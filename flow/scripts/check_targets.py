@@ -131,8 +131,8 @@ def main():
     parser.add_argument("--top-config", default="flow/cre_top/config.mk")
     parser.add_argument("--slice-limits", default="signoff/cre_slice.limits.toml")
     parser.add_argument("--top-limits", default="signoff/cre_top.limits.toml")
-    parser.add_argument("--slice-report", default="build/signoff/cre_slice-full/report.json")
-    parser.add_argument("--top-report", default="build/signoff/cre_top-full/report.json")
+    parser.add_argument("--slice-report", default="build/signoff/cre_slice-base/report.json")
+    parser.add_argument("--top-report", default="build/signoff/cre_top-base/report.json")
     args = parser.parse_args()
 
     lefs = tuple(args.lef)

@@ -136,7 +136,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair
-repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 source [file join [file dirname [info script]] dead_cells.tcl]
 remove_dead_buffers "the repair after the tree"
 check_dead_cells "the repair after the tree"

@@ -1,0 +1,18 @@
+include = ["signoff/cre_slice_935.limits.toml", "signoff/cre_slice.layout.toml", "signoff/cre_slice.$variant.toml"]
+name = "cre_slice_935-$variant"
+
+# cre_slice in the 935 MHz speed grade, on the same built files as the other
+# grade. The ECO variant builds under build/eco: -D variant=eco -D work=build/eco
+[vars]
+variant = "base"
+work = "build"
+grade = "_935"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cre_slice/func.sdc"]
+vars = { CRE_CLK_PERIOD = "1069" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cre_slice/shift.sdc"]

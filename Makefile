@@ -96,11 +96,12 @@ release-eco-top:
 # $(call signoff_grades,LEVEL,RUN,OPTIONS): the runs of both grades of one
 # level side by side, into build/signoff/LEVEL-RUN and LEVEL_935-RUN, each
 # with its log beside its folder. It fails when either run fails.
+# SIGNOFF_OPTIONS adds options to every run (--record, after a layout change).
 define signoff_grades
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/$(1).toml $(3) -j $(SIGNOFF_CORES) --out build/signoff/$(1)-$(2) \
+	$(SIGNOFF) run signoff/$(1).toml $(3) $(SIGNOFF_OPTIONS) -j $(SIGNOFF_CORES) --out build/signoff/$(1)-$(2) \
 	  > build/signoff/$(1)-$(2).log 2>&1 & first=$$!; \
-	$(SIGNOFF) run signoff/$(1)_935.toml $(3) -j $(SIGNOFF_CORES) --out build/signoff/$(1)_935-$(2) \
+	$(SIGNOFF) run signoff/$(1)_935.toml $(3) $(SIGNOFF_OPTIONS) -j $(SIGNOFF_CORES) --out build/signoff/$(1)_935-$(2) \
 	  > build/signoff/$(1)_935-$(2).log 2>&1 & second=$$!; \
 	wait $$first; first=$$?; wait $$second; second=$$?; \
 	tail -n 6 build/signoff/$(1)-$(2).log build/signoff/$(1)_935-$(2).log; \

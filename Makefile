@@ -215,7 +215,7 @@ views: slice-final slice-views top-final top-gds top-views eco-slice eco-slice-v
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/base/cre_slice $(HANDOFF)/base/cre_top $(HANDOFF)/eco/cre_slice $(HANDOFF)/eco/cre_top
 	cp $(SLICE_WORK)/final.gds $(SLICE_WORK)/final.def $(SLICE_RESULTS)/6_final.v \
-	  $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEW_FILES) $(HANDOFF)/base/cre_slice/
+	  $(SLICE_RESULTS)/6_final.spef $(filter %.lef %.lib,$(SLICE_VIEW_FILES)) $(HANDOFF)/base/cre_slice/
 	cp $(TOP_WORK)/final.gds $(TOP_WORK)/final.def $(TOP_RESULTS)/6_final.v \
 	  $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_FILES) $(HANDOFF)/base/cre_top/
 	cp $(ECO_LAYOUT_SLICE)/final.gds $(ECO_LAYOUT_SLICE)/final.def $(ECO_LAYOUT_SLICE)/final.v \

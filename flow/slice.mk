@@ -123,7 +123,7 @@ doc/images/cre_slice_routed.png: $(SLICE_WORK)/final.def flow/scripts/slice_imag
 
 # Abstract and timing views of the routed slice, one corner a session
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/cre_slice.lef $(SLICE_VIEWS)/cre_slice_slow.lib \
-  $(SLICE_VIEWS)/cre_slice_typ.lib $(SLICE_VIEWS)/cre_slice_fast.lib
+  $(SLICE_VIEWS)/cre_slice_typ.lib $(SLICE_VIEWS)/cre_slice_fast.lib $(SLICE_VIEWS)/cre_slice_register_latency.txt
 $(SLICE_VIEW_FILES) &: $(SLICE_WORK)/views.sha
 	@mkdir -p $(SLICE_VIEWS)
 	for corner in slow typ fast; do \

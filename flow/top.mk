@@ -11,8 +11,9 @@ TOP_SLICE_VIEWS ?= build/cre_slice/views
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/cre_slice.lef
 TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/cre_slice_slow.lib
 TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/cre_slice_fast.lib
+TOP_SLICE_REGISTER_LATENCY ?= $(TOP_SLICE_VIEWS)/cre_slice_register_latency.txt
 TOP_SLICE_GDS ?= build/cre_slice/final.gds
-export TOP_SLICE_LEF TOP_SLICE_LIB_SLOW TOP_SLICE_LIB_FAST
+export TOP_SLICE_LEF TOP_SLICE_LIB_SLOW TOP_SLICE_LIB_FAST TOP_SLICE_REGISTER_LATENCY
 
 # The layout flow on our netlist, from its first stage
 TOP_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_WORK) \
@@ -30,7 +31,7 @@ TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_SDC) flow/script
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) flow/scripts/top_route.tcl flow/scripts/top_final.tcl \
   flow/scripts/top_grt_repair.tcl flow/scripts/dead_cells.tcl
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) flow/scripts/top_fill.tcl flow/scripts/top_clock_eco.tcl \
-  flow/scripts/hold_cells.tcl
+  flow/scripts/hold_cells.tcl $(TOP_SLICE_VIEWS)/cre_slice_register_latency.txt
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) flow/scripts/top_final.tcl
 TOP_GDS_INPUTS = $(TOP_WORK)/final.def $(TOP_SLICE_GDS)
 

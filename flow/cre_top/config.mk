@@ -108,12 +108,17 @@ export TOP_CTS_OPTIONS = $(TOP_ROOT)/tools/top_cts.tcl
 export TOP_CLOCK_SKEW = 30
 
 # Delay in front of each slice clock pin, added on the routed top (see
-# top_clock_eco.tcl): buffers that bring each slice clock pin to the latest
-# one, a step each, and a count for all. Two buffers moved the slices'
-# registers 50.7 ps at SS on the routed top.
-export TOP_SLICE_CLOCK_BUFFERS = 0
-export TOP_SLICE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
-export TOP_SLICE_CLOCK_STEP = 25
+# top_clock_eco.tcl): a chain of LVT buffers, each measured and chosen from
+# this list, that brings each slice clock pin within the tolerance of the
+# latest one at SS.
+export TOP_SLICE_CLOCK_CELLS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+  BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export TOP_SLICE_CLOCK_TOLERANCE = 3
+# Leaves whose latest register comes more than the margin (ps) after the
+# percentile of the top's register arrivals at SS are sized for it (see
+# top_clock_eco.tcl)
+export TOP_LATE_LEAF_PERCENTILE = 98
+export TOP_LATE_LEAF_MARGIN = 3
 
 # Repair on the routed top's extracted wires (see top_clock_eco.tcl): the
 # clock leaf slew at SS that stands for sign-off's 60 ps at TT, and the hold
@@ -154,6 +159,10 @@ export TOP_HOLD_AFTER_TREE = 0
 # the smallest buffer also free, the repair took those for most ends
 # (runs/top_cells_1.rst).
 export TOP_HOLD_CELLS = */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R
+# The few ends that the first round leaves take smaller cells too, where
+# setup has room for a few ps only (see top_clock_eco.tcl)
+export TOP_HOLD_CELLS_LATE = */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R \
+  */HB4xp67_ASAP7_75t_R */BUFx2_ASAP7_75t_R
 
 # Routing
 # M7 over a slice: the nets that must cross a slice of each row (the plan's

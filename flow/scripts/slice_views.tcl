@@ -36,6 +36,27 @@ set model [file join $views cre_slice_$corner.lib]
 write_timing_model -library_name cre_slice_$corner -cell_name cre_slice $model.part
 file rename -force $model.part $model
 
+# The mean clock arrival at the slice's registers from its clk pin, at the
+# slow corner, for the top's balance of the slice clock pins: the top brings
+# the slices' registers to the mean of its own (top_clock_eco.tcl).
+if {$corner eq "slow"} {
+  set total 0.0
+  set count 0
+  foreach clock_pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    set total [expr {$total + [get_property $clock_pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "slice views: no register clock pin to take the mean latency from"
+  }
+  set latency [file join $views cre_slice_register_latency.txt]
+  set out [open $latency.part w]
+  puts $out [format "%.2f" [expr {$total / $count}]]
+  close $out
+  file rename -force $latency.part $latency
+  puts [format "mean register clock arrival at SS: %.2f ps over %d registers" [expr {$total / $count}] $count]
+}
+
 # The abstract blocks every layer that the slice uses over its whole outline,
 # so the top routes across it above M6 only.
 if {$corner eq "slow"} {

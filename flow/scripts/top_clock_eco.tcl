@@ -5,9 +5,14 @@
 # out 6 to 16 ps before the top's mean at SS and FF, but u_slice2's 18 ps
 # after it (flat clock, no delay), and two buffers in front of every slice
 # clock pin, as release 1.0 had, put them 39 to 66 ps after it at SS. So each
-# slice clock pin gets the buffers that bring it to the latest slice clock
-# pin, one step of TOP_SLICE_CLOCK_STEP ps at SS for each buffer, plus
-# TOP_SLICE_CLOCK_BUFFERS for all. The buffers go in after detailed routing,
+# slice clock pin gets a short chain of buffers that brings it to a target at
+# SS (below). Release 1.2 gave every step one BUFx4, counted as
+# 25 ps: its slice pins spread 38.7 ps before and 22.5 ps after (one buffer
+# added 34 ps), which raised the flat skew from 41.3 to 50.7 ps. Now each
+# buffer of a chain is measured: of TOP_SLICE_CLOCK_CELLS the one that brings
+# the pin closest to the target, early or late, and the chain ends within
+# TOP_SLICE_CLOCK_TOLERANCE ps of it or where no buffer comes closer. A leaf
+# buffer that drives the pin alone is sized first, the same way. The buffers go in after detailed routing,
 # because with them in before the repair the router did not close (M7 shorts
 # over the slices), and only the slice clock nets are routed again.
 set block [ord::get_db_block]
@@ -30,11 +35,33 @@ foreach inst [$block getInsts] {
     lappend slices $inst
   }
 }
-set latest 0.0
 foreach inst $slices {
   set arrival([$inst getName]) [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-  set latest [expr {max($latest, $arrival([$inst getName]))}]
 }
+
+# The target of every slice clock pin: the top's own registers' mean arrival
+# at SS less the slice's mean register latency from its clk pin (written with
+# its views), so that the slices' registers sit at the top's mean. Flat
+# timing takes its port reference as the mean over all registers, the top's
+# as the mean over its own; with the slices' registers 11 ps early at FF
+# (release 1.3's first build, pins brought to the latest slice pin), flat
+# hold at the stream inputs missed by 16.2 ps where the top alone met it.
+set latency_file [open $::env(TOP_SLICE_REGISTER_LATENCY)]
+set slice_latency [string trim [read $latency_file]]
+close $latency_file
+if {![string is double -strict $slice_latency]} {
+  error "slice clock: $::env(TOP_SLICE_REGISTER_LATENCY) holds '$slice_latency', not a latency in ps"
+}
+set total 0.0
+set count 0
+foreach clock_pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+  if {[[[$block findInst [get_full_name [get_cells -of_objects $clock_pin]]] getMaster] isBlock]} continue
+  set total [expr {$total + [get_property $clock_pin arrival_max_rise]}]
+  incr count
+}
+set target [expr {$total / $count - $slice_latency}]
+puts [format "slice clock pins: the top's registers at %.1f ps mean at SS, a slice's %.1f ps after its pin: target %.1f ps" \
+  [expr {$total / $count}] $slice_latency $target]
 
 # Unchanged cells stay where they are
 set locked {}
@@ -47,22 +74,74 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 set touched {}
+set cells $::env(TOP_SLICE_CLOCK_CELLS)
+set tolerance $::env(TOP_SLICE_CLOCK_TOLERANCE)
+proc pin_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
 foreach inst $slices {
   set name [$inst getName]
-  set count [expr {$::env(TOP_SLICE_CLOCK_BUFFERS) + round(($latest - $arrival($name)) / $::env(TOP_SLICE_CLOCK_STEP))}]
-  puts [format "slice clock pin %s at %.1f ps at SS, latest %.1f ps: %d delay buffers" $name $arrival($name) \
-    $latest $count]
-  if {$count == 0} continue
+  set pin "$name/clk"
   set box [[[$inst getMaster] findMTerm clk] getBBox]
   lassign [$inst getLocation] x y
   set location [list [expr {($x + ([$box xMin] + [$box xMax]) / 2) / double($dbu)}] \
     [expr {($y + [$box yMin]) / double($dbu) - 1.0}]]
-  lappend touched [[$inst findITerm clk] getNet]
-  set load "$name/clk"
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [insert_buffer -buffer_cell $::env(TOP_SLICE_CLOCK_BUFFER) -load_pins [list $load] \
+  # First the buffer that drives the pin alone, if the tree gave it one: of
+  # the cells, the size that brings the pin closest, which moves it by a few
+  # ps where a buffer more would add 20 or more.
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]
+  set resized ""
+  if {$driver ne "" && [llength [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]] == 1} {
+    set leaf [get_full_name [get_cells -of_objects $driver]]
+    set master [get_property [get_cells $leaf] ref_name]
+    if {$master in $cells} {
+      set best $master
+      set best_gap [expr {$target - [pin_arrival $pin]}]
+      foreach cell $cells {
+        replace_cell $leaf $cell
+        set gap [expr {$target - [pin_arrival $pin]}]
+        if {abs($gap) < abs($best_gap)} {
+          set best $cell
+          set best_gap $gap
+        }
+      }
+      replace_cell $leaf $best
+      if {$best ne $master} {
+        set resized "$leaf $master to $best, "
+        # Its pins moved with the new size: the net into it is routed again too
+        lappend touched [[[$block findInst $leaf] findITerm A] getNet]
+      }
+    }
+  }
+  set load $pin
+  set chain {}
+  for {set index 0} {$index < 4 && $target - [pin_arrival $pin] > $tolerance} {incr index} {
+    set before [pin_arrival $pin]
+    set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $load] \
       -location $location -buffer_name "${name}_clock_delay_$index" -net_name "${name}_clock_delay_$index"]
+    set best ""
+    set best_gap [expr {$target - $before}]
+    foreach cell $cells {
+      replace_cell [$buffer getName] $cell
+      set gap [expr {$target - [pin_arrival $pin]}]
+      if {abs($gap) < abs($best_gap)} {
+        set best $cell
+        set best_gap $gap
+      }
+    }
+    if {$best eq ""} {
+      # No buffer brings the pin closer: the chain ends without this one.
+      remove_buffers [list [$buffer getName]]
+      break
+    }
+    replace_cell [$buffer getName] $best
+    lappend chain $best
     set load "[$buffer getName]/A"
+  }
+  puts [format "slice clock pin %s at %.1f ps at SS, target %.1f ps: %s%d delay buffers (%s), now %.1f ps" \
+    $name $arrival($name) $target $resized [llength $chain] [join $chain " "] [pin_arrival $pin]]
+  if {[llength $chain] || $resized ne ""} {
+    lappend touched [[$inst findITerm clk] getNet]
   }
 }
 detailed_placement
@@ -92,6 +171,63 @@ check_dead_cells "the slice clock delay"
 # nets whose cells were added, resized or moved. The hold buffers of the first
 # round left new slew misses, so rounds go on until the extracted wires show
 # none, four at most.
+# Late leaves of the top's own registers
+# On the routed top of release 1.2 the latest registers were the reduction's
+# hold_q in the channel between the rows, on leaves that reach them over long
+# wires: 13 to 25 ps after the rest. Each leaf whose latest register comes
+# more than TOP_LATE_LEAF_MARGIN ps after the TOP_LATE_LEAF_PERCENTILE of the
+# top's register arrivals at SS takes, of TOP_CLOCK_LEAF_BUFFERS, the size
+# that brings that register earliest (on the release 1.3 trial, BUFx4 to
+# BUFx12f moved one such leaf's registers from 462.2 to 450.9 ps). It runs in
+# the first round of the repair below, whose routing takes up every cell that
+# changed: sized alone after the slice clock delay, the larger leaves left
+# shorts that the router could not clear.
+proc latest_sink {leaf} {
+  set latest 0.0
+  foreach sink [get_pins -of_objects [get_nets -of_objects [get_pins $leaf/Y]] -filter "direction == input"] {
+    set latest [expr {max($latest, [get_property $sink arrival_max_rise])}]
+  }
+  return $latest
+}
+
+proc size_late_leaves {} {
+  set register_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"]
+  set arrivals {}
+  foreach clock_pin $register_pins {
+    lappend arrivals [get_property $clock_pin arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  set bound [expr {[lindex $arrivals [expr {int([llength $arrivals] * $::env(TOP_LATE_LEAF_PERCENTILE) / 100.0)}]] \
+    + $::env(TOP_LATE_LEAF_MARGIN)}]
+  set late_leaves [dict create]
+  foreach clock_pin $register_pins {
+    if {[get_property $clock_pin arrival_max_rise] <= $bound} continue
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set leaf [get_full_name [get_cells -of_objects $driver]]
+    if {[get_property [get_cells $leaf] ref_name] in $::env(TOP_CLOCK_LEAF_BUFFERS)} {
+      dict set late_leaves $leaf 1
+    }
+  }
+  puts [format "late leaves: %d with registers after %.1f ps at SS" [dict size $late_leaves] $bound]
+  foreach leaf [dict keys $late_leaves] {
+    set master [get_property [get_cells $leaf] ref_name]
+    set before [latest_sink $leaf]
+    set best $master
+    set best_arrival $before
+    foreach cell $::env(TOP_CLOCK_LEAF_BUFFERS) {
+      replace_cell $leaf $cell
+      set sized_arrival [latest_sink $leaf]
+      if {$sized_arrival < $best_arrival - 1.0} {
+        set best $cell
+        set best_arrival $sized_arrival
+      }
+    }
+    replace_cell $leaf $best
+    puts [format "late leaf %s: %s to %s, latest register %.1f to %.1f ps" $leaf $master $best $before $best_arrival]
+  }
+}
+
 set leaf_limit $::env(TOP_CLOCK_LEAF_SLEW)
 set buffers $::env(TOP_CLOCK_LEAF_BUFFERS)
 
@@ -121,14 +257,27 @@ for {set round 1} {$round <= 4} {incr round} {
 
   global_route -start_incremental
   if {$round == 1} {
-    # Hold, on the balanced clock. Most hold cells of the top sit behind its
-    # stream inputs and slice outputs (637 and 246 of 1,099 on the routed top
-    # of release 1.1), whose ends need up to about 40 ps at FF; one delay cell
-    # of TOP_HOLD_CELLS gives that where a repair with every buffer free had
-    # put one to four small cells on each end.
-    source [file join [file dirname [info script]] hold_cells.tcl]
+    size_late_leaves
+  }
+  # Hold, on the balanced clock, in every round that misses it. Most hold
+  # cells of the top sit behind its stream inputs and slice outputs (637 and
+  # 246 of 1,099 on the routed top of release 1.1), whose ends need up to
+  # about 40 ps at FF; one delay cell of TOP_HOLD_CELLS gives that where a
+  # repair with every buffer free had put one to four small cells on each
+  # end, so the first round takes those. The ends left after it need a few
+  # ps where setup has too
+  # little room for one of those: release 1.3's first build ended rounds 2 to
+  # 4 at -1.5 ps on one end behind m_res_tready with +75.9 ps of setup, which
+  # no HB3 or HB4 fitted. Later rounds also take the smaller cells of
+  # TOP_HOLD_CELLS_LATE.
+  source [file join [file dirname [info script]] hold_cells.tcl]
+  if {$round == 1} {
     with_hold_cells { repair_timing -hold -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) -verbose }
-
+  } elseif {$hold < 0} {
+    with_hold_cells { repair_timing -hold -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) -verbose } \
+      $::env(TOP_HOLD_CELLS_LATE)
+  }
+  if {$round == 1} {
     # Clock leaves
     # A leaf whose farthest sinks see too slow an edge takes the next stronger
     # buffer of the tree's list.

@@ -56,33 +56,32 @@ proc eco_connect {iterm name} {
 global_route -start_incremental
 
 # Scan chains
-# The element after a flop in its chain: the input on its QN net that leads,
-# through buffers and inverters, to the next SI pin or the scan_out port
+# The element after a flop in its chain: the next SI pin that its QN reaches,
+# through buffers and inverters, or where the chain ends at a scan_out port,
+# the input of the buffer that drives the port. The repairs of a base closed
+# at 935 MHz share one buffer tree between a flop's functional loads and its
+# next SI (u_state_loop.forward_q: four levels of rebuffers, the SI on a
+# branch of its own), so every branch of the tree is searched, and only that
+# one pin is moved.
 proc scan_successor {flop} {
-  set net [[$flop findITerm QN] getNet]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      return $iterm
+  set pending [list [list [[$flop findITerm QN] getNet] "NULL"]]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry hop into
+    if {$hop eq "NULL" || [dict exists $seen [$hop getName]]} continue
+    dict set seen [$hop getName] 1
+    if {$into ne "NULL" && [llength [$hop getBTerms]] && [string match scan_out* [[lindex [$hop getBTerms] 0] getName]]} {
+      return $into
     }
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
-    set hop [[$inst findITerm Y] getNet]
-    while {$hop ne "NULL"} {
-      set next "NULL"
-      foreach load [$hop getITerms] {
-        if {![$load isInputSignal]} continue
-        if {[[$load getMTerm] getName] eq "SI"} {
-          return $iterm
-        }
-        if {[regexp {^(BUF|HB|INV)} [[[$load getInst] getMaster] getName]]} {
-          set next [[[$load getInst] findITerm Y] getNet]
-        }
+    foreach load [$hop getITerms] {
+      if {![$load isInputSignal]} continue
+      if {[[$load getMTerm] getName] eq "SI"} {
+        return $load
       }
-      if {[llength [$hop getBTerms]] && [string match scan_out* [[lindex [$hop getBTerms] 0] getName]]} {
-        return $iterm
+      if {[regexp {^(BUF|HB|INV)} [[[$load getInst] getMaster] getName]]} {
+        lappend pending [list [[[$load getInst] findITerm Y] getNet] $load]
       }
-      set hop $next
     }
   }
   return "NULL"
@@ -206,7 +205,7 @@ foreach item $eco_registers {
   if {$successor eq "NULL"} {
     utl::error FLW 974 "no scan chain runs on from [$nearest getName]"
   }
-  eco_connect [$inst findITerm SI] [[[$nearest findITerm QN] getNet] getName]
+  eco_connect [$inst findITerm SI] [[$successor getNet] getName]
   eco_connect $successor $q_net
   $inst setLocation $x $y
   dict set placed $name 1

@@ -15,7 +15,8 @@ global routes.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the testbench run (``test=NAME``)
 or flow run that covers it. A serious case gives a wrong result, a hang or a
-missed target. The last column names the run that checks the case and does
+missed target; the speed grade's review rated two findings medium, a target
+that the plan must provide for. The last column names the run that checks the case and does
 not say that the run has passed. Section names are those of the
 *antakya-cre block specification*.
 
@@ -230,3 +231,46 @@ not say that the run has passed. Section names are those of the
      - ``stat_busy`` stays a pin of its own.
      - the bench's ``STATUS.busy`` check on every read of ``STATUS`` in
        every run, and ``make unit`` (the readout unit test)
+   * - At 1,069 ps the base slice has no room for the ECO: its forwarding mux
+       (an AO22 on the state loop, 30 to 49 ps at SS by threshold) would
+       leave the state bits short, with placement and the clock tree frozen
+       under the ECO and 52 of its 200 cells left. Faster state flops also
+       shorten the ECO's new hold paths at FF.
+     - medium
+     - The slice's setup is repaired with 30 ps of margin at SS, and the ECO
+       script runs on the candidate base before it is chosen (section
+       "Speed grades").
+     - ``make eco-slice`` on the 935 MHz base (cells added and moved) and the
+       sign-off runs ``cre_slice-eco`` and ``cre_slice_935-eco`` (setup at
+       SS, hold at FF)
+   * - A delay-driven resynthesis for 1,069 ps grows the slice's cells and
+       breaks its utilization in the fixed outline (each 1% of cell area adds
+       about 0.26 points).
+     - medium
+     - Synthesis keeps the 850 MHz clock and its netlist; the grade is closed
+       by threshold, sizing and the repairs after placement (section "Speed
+       grades").
+     - ``make targets`` utilization at placement, in both grades' own checks
+   * - The AXI4-Lite share at 935 MHz is 214 ps shorter, not 107 ps: the
+       budget keeps 1,180 ps of a 2,138 ps period.
+     - minor
+     - The specification's port table gives both grades' shares (923 ps
+       inside at 935 MHz).
+     - sign-off timing of ``cre_top_935`` in both revisions
+   * - The requirements' SRAM power (2.0 and 1.2 mW) is taken at 850 MHz and
+       understates the SRAMs at 935 MHz.
+     - minor
+     - The 935 MHz limits count 2.2 and 1.32 mW.
+     - sign-off power and IR of ``cre_slice_935`` and ``cre_top_935``
+   * - The top of the faster grade could count its slices from the 850 MHz
+       slice run, since any passing run on the same GDS and RTL serves.
+     - minor
+     - ``cre_top_935`` names the ``cre_slice_935`` run of its revision as its
+       slice's report, and ``cre_top`` the ``cre_slice`` one.
+     - sign-off levels check and power of ``cre_top_935`` in both revisions
+   * - With one design description for both grades, the bench and the power
+       run would take the 850 MHz clock, and the 935 MHz power would be about
+       10% low.
+     - minor
+     - Each grade has its own design description (section "Speed grades").
+     - sign-off power of both grades, and ``make designs-check`` in CI

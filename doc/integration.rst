@@ -10,7 +10,9 @@ reports each picture's bits per candidate and the cheapest candidate on
 ``m_res``, and a per-CTU estimate of the two base-QP candidates on ``m_log``.
 Software sets the candidate set and reads the counters through AXI4-Lite.
 
-The block is delivered as one hard macro, ``cre_top``, in ASAP7 at 850 MHz.
+The block is delivered as one hard macro, ``cre_top``, in ASAP7, in two speed
+grades sorted at test: 850 MHz and 935 MHz. Both grades are the same layout;
+each is signed off on it with its own clocks.
 It contains six placements of the hardened slice ``cre_slice`` and the top's
 own logic. The ports and registers are described in *antakya-cre interface*
 and the behaviour in *antakya-cre block specification*.
@@ -45,11 +47,12 @@ Clocks and reset
 ==============  =====  =========================================================
 port            dir    at the boundary
 ==============  =====  =========================================================
-``clk``         in     850 MHz, from the clock root that also drives the
+``clk``         in     850 MHz (1,176 ps) or, in the faster grade, 935 MHz
+                       (1,069 ps), from the clock root that also drives the
                        first-pass cores
 ``rst_n``       in     asynchronous, active low, at least four ``clk`` cycles
-``lite_clk``    out    425 MHz, ``clk`` divided by two inside the block, for the
-                       AXI4-Lite master
+``lite_clk``    out    425 MHz (467.5 MHz in the faster grade), ``clk`` divided
+                       by two inside the block, for the AXI4-Lite master
 ==============  =====  =========================================================
 
 The block balances with the first-pass cores on one clock root. The
@@ -59,7 +62,10 @@ budgets count from the mean clock arrival at the block's registers, so the
 chip's clock tree should give the cores' registers the same arrival.
 
 The AXI4-Lite master must be clocked from ``lite_clk``. Its port budgets
-count from that pin. ``lite_clk`` comes from the same root as ``clk`` and
+count from that pin. The port budgets keep their values in ps in both
+grades (bins 530 ps, descriptor 470 ps, results 650 ps, log 590 ps,
+AXI4-Lite 1,180 ps), so the chip's share of each port path is the same in
+both. ``lite_clk`` comes from the same root as ``clk`` and
 is synchronous to it.
 
 ``rst_n`` is synchronized inside the block, and the kit's scan flops have no
@@ -206,7 +212,9 @@ Liberty      the timing model of ``cre_top`` at SS (0.63 V, 100 C), TT
              (0.70 V, 25 C) and FF (0.77 V, 0 C)
 netlist      the gate-level Verilog of ``cre_top`` and ``cre_slice``
 SPEF         the parasitics of ``cre_top`` and ``cre_slice``
-SDC          the constraints of ``cre_top`` in modes ``func`` and ``shift``
+SDC          the constraints of ``cre_top`` in mode ``func`` for each grade
+             (``func_850.sdc``, ``func_935.sdc``, each setting its ``clk``
+             period) and in mode ``shift`` (``shift.sdc``, 100 MHz in both)
 ===========  ==================================================================
 
 The SRAMs' Liberty is typical only. Their arcs in the SS and FF views are

@@ -404,16 +404,46 @@ document gives the count that such a read returns.
 Clocks
 ======
 
-=============  ===============  ==============================================
-clock          period           source
-=============  ===============  ==============================================
-``clk``        1,176 ps         port ``clk``, southwest corner
-``clk_lite``   2,352 ps         clock gate on ``clk`` whose enable toggles
-                                every cycle
-``lite_clk``   2,352 ps         output port, a second clock gate on
-                                ``clk_lite``
-``clk_scan``   10,000 ps        port ``clk`` in shift mode
-=============  ===============  ==============================================
+=============  ===============  ===============  ===============================
+clock          850 MHz grade    935 MHz grade    source
+=============  ===============  ===============  ===============================
+``clk``        1,176 ps         1,069 ps         port ``clk``, southwest corner
+``clk_lite``   2,352 ps         2,138 ps         clock gate on ``clk`` whose
+                                                 enable toggles every cycle
+``lite_clk``   2,352 ps         2,138 ps         output port, a second clock
+                                                 gate on ``clk_lite``
+``clk_scan``   10,000 ps        10,000 ps        port ``clk`` in shift mode
+=============  ===============  ===============  ===============================
+
+Speed grades
+------------
+
+The die is sold in two speed grades, sorted at test: 850 MHz, the
+requirements' clock, and 935 MHz. Both grades are the same RTL, netlist and
+layout for each level and revision; each built layout is signed off twice,
+by ``signoff/cre_slice.toml`` and ``signoff/cre_top.toml`` at 850 MHz and by
+``signoff/cre_slice_935.toml`` and ``signoff/cre_top_935.toml`` at 935 MHz,
+each in the variants ``base`` and ``eco``. The 935 MHz limits are those of
+850 MHz with the periods changed and the SRAM power figures scaled with the
+clock (2.2 mW per register file, 1.32 mW per log RAM).
+
+One set of constraint files serves both grades. The function constraints take
+the ``clk`` period in ps from ``CRE_CLK_PERIOD``, which each grade's
+configuration sets, and the slice's port budgets stay 60% of it (706 ps and
+641 ps). The top's port budgets keep their values in ps. Each grade has its
+own design description (``design.json`` and ``designs/cre_slice.json`` at
+850 MHz, ``design_935.json`` and ``designs/cre_slice_935.json`` at 935 MHz,
+written by ``scripts/grade_designs.py``), so that the bench and the power
+run take each grade's own clock. The top of each grade counts the slice runs
+of the same grade.
+
+Synthesis maps for the 850 MHz clock, so that the netlist and its area stay
+those of release 1.2 and the slice's utilization at placement keeps its
+target. Layout is closed at 935 MHz: the repairs after placement may swap
+cells to LVT and SLVT where setup needs them, and RVT stays elsewhere. The
+slice's setup is repaired with 30 ps of margin at SS, the room that the
+ECO's forwarding mux takes on the state loop, whose placement and clock tree
+the ECO freezes.
 
 ``clk_lite`` is high for the first half of every other ``clk`` cycle. It is
 described as ``create_generated_clock -edges {1 2 5}`` on the gate's output.
@@ -819,9 +849,9 @@ gives each budget with its derivation and what checks it.
      - Derivation
      - Checked by
    * - ``clk`` period
-     - 1,176 ps
-     - 850 MHz, rounded down to the picosecond. ``clk_lite`` and
-       ``lite_clk`` are 2,352 ps, ``clk_scan`` 10,000 ps.
+     - 1,176 ps (850 MHz grade), 1,069 ps (935 MHz grade)
+     - The grade's clock, rounded down to the picosecond. ``clk_lite`` and
+       ``lite_clk`` are 2,352 and 2,138 ps, ``clk_scan`` 10,000 ps in both.
      - sign-off
    * - uncertainty
      - 35 ps setup, 8 ps hold
@@ -893,20 +923,24 @@ The port budgets leave the time below for the logic inside, as the period
 less the budget and the setup uncertainty. For an input that is the path
 from the pin to the port register, and for an output the path from the
 register's clock to the pin. Every top port is registered next to its pin.
+The budgets keep their values in ps in both grades, so at 935 MHz the
+block's own share is 107 ps shorter on a stream port and 214 ps shorter on
+AXI4-Lite.
 
-==================  ============  ===========  ===========  ================
-interface           clock         period (ps)  budget (ps)  left inside (ps)
-==================  ============  ===========  ===========  ================
-bins                ``clk``       1,176        530          611
-descriptor          ``clk``       1,176        470          671
-picture result      ``clk``       1,176        650          491
-CTU log             ``clk``       1,176        590          551
-AXI4-Lite           ``lite_clk``  2,352        1,180        1,137
-==================  ============  ===========  ===========  ================
+==================  ============  ===========  ================  ================
+interface           clock         budget (ps)  left inside,      left inside,
+                                               850 MHz (ps)      935 MHz (ps)
+==================  ============  ===========  ================  ================
+bins                ``clk``       530          611               504
+descriptor          ``clk``       470          671               564
+picture result      ``clk``       650          491               384
+CTU log             ``clk``       590          551               444
+AXI4-Lite           ``lite_clk``  1,180        1,137             923
+==================  ============  ===========  ================  ================
 
 The AXI4-Lite registers are clocked earlier than the ``lite_clk`` pin, by the
 delay from their leaf through the forwarding gate to the pin. That delay
-comes off the 1,137 ps of the inputs and is added to that of the outputs.
+comes off the 1,137 ps (923 ps at 935 MHz) of the inputs and is added to that of the outputs.
 For hold it works the other way round.
 
 Minimum delays at the slice

@@ -184,7 +184,7 @@ top-crossings:
 TOP_PLAN_DEF ?= $(TOP_WORK)/final.def
 TOP_PLAN_IMAGE ?= doc/images/cre_top_plan.png
 TOP_PLAN_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
-  $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_SLICE_LEF)
+  $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_SLICE_LEF)
 .PHONY: top-plan-image
 top-plan-image:
 	@mkdir -p $(dir $(TOP_PLAN_IMAGE))

@@ -20,25 +20,25 @@ and the behaviour in *antakya-cre block specification*.
 Sign-off status
 ===============
 
-Release 1.2 (build sources of commit ede5efb) is signed off at the
-specification's targets: one ``make signoff`` from a clean checkout of
-commit d729133, which holds the same sources, gave SIGNOFF PASS for
-``cre_slice`` and ``cre_top`` in both revisions, and every own check of the
-targets that the sign-off command does not measure passed in that run (flat
-timing, flat clock insertion delay and skew, scan shift through every
-chain, the four-state simulation and the size and floorplan targets). The
-project's record of the run is *make signoff from a clean checkout, release
-1.2*.
+Release 1.3 (build sources of commit 165a75a) is signed off at the
+specification's targets in both speed grades: one ``make signoff`` from a
+clean checkout of that commit gave SIGNOFF PASS for ``cre_slice`` and
+``cre_top`` at 850 MHz and at 935 MHz, in both revisions, on the same
+layouts, and every own check of the targets that the sign-off command does
+not measure passed in that run at both grades (flat timing, flat clock
+insertion delay and skew, scan shift through every chain, the four-state
+simulation and the size and floorplan targets). The project's record of the
+run is *make signoff from a clean checkout, release 1.3*.
 
 Two layout goals of release jobs stay open, with their figures from the same
 build. Neither is a target of the specification, and neither changes what
 the chip sees:
 
-* The top's global routing ends 20 tracks over its adjusted capacity on 20
+* The top's global routing ends 65 tracks over its adjusted capacity on 65
   gcell edges. The adjusted capacity is the flow's own reservation for the
   detailed router; detailed routing has no violation, and the routing,
   antenna, DRC and LVS checks pass.
-* Layout adds 6,443 cells to the top against a goal of at most 5,500 that
+* Layout adds 6,079 cells to the top against a goal of at most 5,500 that
   the area recovery set for itself.
 
 Clocks and reset
@@ -155,23 +155,24 @@ must therefore keep its own drop to the pins within what the chip's budget
 leaves after these 3%.
 
 The sign-off runs of the base revision give, at SS on the sustained workload
-of the top testbench:
+of the top testbench, at each grade's own clock:
 
-=====================  ==============================  ===================
-figure                 ``cre_slice``                   ``cre_top``
-=====================  ==============================  ===================
-power                  33.5 mW                         206.1 mW, six
-                                                       slices included
-static drop            0.657% (4.14 mV)                1.550% (9.76 mV)
-drop, both levels                                      2.21% of the 3%
-=====================  ==============================  ===================
+=====================  ==============================  ==============================
+figure                 ``cre_slice``, 850 / 935 MHz    ``cre_top``, 850 / 935 MHz
+=====================  ==============================  ==============================
+power                  33.6 / 36.9 mW                  207.0 / 227.4 mW, six slices
+                                                       included
+static drop            0.657% / 0.722%                 1.557% / 1.711%
+drop, both levels                                      2.21% / 2.43% of the 3%
+=====================  ==============================  ==============================
 
 The ECO revision's figures are in its own sign-off runs and differ by well
 under 1% in power. These power figures count each SRAM at the specification's
-2.0 mW (register file) and 1.2 mW (log RAM) on top of its Liberty power, and
+2.0 mW (register file) and 1.2 mW (log RAM) at 850 MHz, and 2.2 and 1.32 mW
+at 935 MHz, on top of its Liberty power, and
 the SRAMs' Liberty is typical only, so the power, the drop and every timing
-path through an SRAM are estimates. The 30 SRAMs draw 55.2 mW at that corner
-by that count, about 88 mA at 0.63 V.
+path through an SRAM are estimates. The 30 SRAMs draw 55.2 mW (60.7 mW at 935 MHz) at that corner
+by that count, about 88 mA (96 mA) at 0.63 V.
 
 Test
 ====

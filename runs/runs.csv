@@ -51,3 +51,8 @@ top_route_5,cre_top,"routed, M7 held back from the counted crossings, slice cloc
 make_signoff_3,both,"sign-off of both revisions from a clean checkout (79ee274)",50.3 / 106.8 / 50.5 / 106.8,0.0,5.2 / 9.0 / 5.3 / 9.1,2,0,,make_signoff_3.rst
 top_cells_1,cre_top,"routed, placer keeps its pass at 0.18, routed layers' signal RC, recovery keeping 60 ps, hold on the routed top with HB3 and HB4 (f6da61a)",69.1,0.0,12.2,20,0,3306.5,top_cells_1.rst
 make_signoff_4,both,"sign-off of both revisions from a clean checkout of 943a59e, the ECO top again after ede5efb; release bars of both",50.3 / 45.2 / 50.5 / 44.9,0.0,5.2 / 11.9 / 5.3 / 11.9,20,0,,make_signoff_4.rst
+grade_935_1,both,"release 1.2 layouts timed at 1069 ps, sign-off timing group (12e891e)",-28.2 / -61.8,-164.2 / -1648.0,5.2 / 11.9,20,0,1927.7 / 3306.5,grade_935_1.rst
+grade_935_1,both,"trial 1: layout closed at 1069 ps with SLVT, clean run of a778356; top hold miss, flat hold -16.2, ECO stopped",63.9 / 17.4,0.0,7.3 / -1.4,65,0,1940.5 / 3184.3,grade_935_1.rst
+grade_935_1,cre_top,"trial 3: hold in every round with small cells, measured slice clock balance (sign-off timing group at 1069 ps)",17.5,0.0,8.5,,0,,grade_935_1.rst
+grade_935_1,cre_top,"trial 6: slice clock pins to the top's register mean, late leaves sized (sign-off timing group at 1069 ps; flat setup +11.4, hold +6.9, skew 37.5 SS)",17.5,0.0,8.5,,0,,grade_935_1.rst
+make_signoff_5,both,"sign-off of both revisions and grades from a clean checkout of 165a75a (850 / 935 MHz: slice, top)",105.9 / 63.9 / 124.5 / 17.5,0.0,7.3 / 8.5,65,0,1940.5 / 3181.3,make_signoff_5.rst

@@ -18,9 +18,9 @@ registered next to its pin.
 ==========================  =====  ======  ===========================================
 port                        dir    width   meaning
 ==========================  =====  ======  ===========================================
-``clk``                     in     1       core clock, 850 MHz
+``clk``                     in     1       core clock, 850 MHz (935 MHz in the faster grade)
 ``rst_n``                   in     1       asynchronous reset, active low
-``lite_clk``                out    1       forwarded AXI4-Lite clock, 425 MHz
+``lite_clk``                out    1       forwarded AXI4-Lite clock, 425 MHz (467.5 MHz)
 ``s_bin_tdata``             in     96      bin beat of slice ``k`` in bits 16k+15:16k
 ``s_bin_tvalid``            in     6       one per slice
 ``s_bin_tready``            out    6       one per slice

@@ -58,10 +58,12 @@ function-slice:
 function-top:
 	$(SIGNOFF) run signoff/cre_top.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/function-top
 
-# The lock on the 935 MHz configurations, which share the sources
+# The lock and design checks of the 935 MHz configurations, which share the
+# sources. Where no locked copy sits beside the checkout, the lock reads N/A,
+# and a run that judged only that would fail, so the design check runs too.
 function-935:
-	$(SIGNOFF) run signoff/cre_slice_935.toml --only lock --out build/signoff/function-slice-935
-	$(SIGNOFF) run signoff/cre_top_935.toml --only lock --out build/signoff/function-top-935
+	$(SIGNOFF) run signoff/cre_slice_935.toml --only lock,design --out build/signoff/function-slice-935
+	$(SIGNOFF) run signoff/cre_top_935.toml --only lock,design --out build/signoff/function-top-935
 
 # The test command of the repository
 ci:

@@ -973,8 +973,9 @@ Sign-off
 
 The block is signed off when one ``make signoff`` from a clean checkout, on
 an empty build folder, gives SIGNOFF PASS from the ``signoff`` command for
-every level and revision, and the project's own checks of the targets that
-the command does not measure pass in that same run. Those own checks are:
+every level and revision in every speed grade, and the project's own checks
+of the targets that the command does not measure pass in that same run, in
+each grade. Those own checks are:
 
 * flat timing of the top with its six slices, setup at SS and hold at FF
   (``make flat-timing``);

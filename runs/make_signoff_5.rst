@@ -31,6 +31,28 @@ signed off at both grades.
    PASS own-checks-eco-935 (55 s)
    8 passed, 0 failed
 
+In the same checkout, ``make release`` then ran the release bars of all eight
+configurations on that build (06:03 to 07:32), where the record check
+compared each run with the figures just written, and ``make views`` wrote
+the hand-off views of both revisions, each level with ``func_850.sdc``,
+``func_935.sdc`` and ``shift.sdc``:
+
+.. code-block:: text
+
+   SIGNOFF PASS cre_slice-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cre_slice_935-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cre_top-base: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cre_top_935-base: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cre_slice-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cre_slice_935-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cre_top-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   SIGNOFF PASS cre_top_935-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   PASS release-slice (629 s)
+   PASS release-top (1776 s)
+   PASS release-eco-slice (560 s)
+   PASS release-eco-top (2334 s)
+   4 passed, 0 failed
+
 The lock is checked in CI (``function-slice``, ``function-top`` and
 ``function-935``), so it reads N/A here, as in earlier releases.
 

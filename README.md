@@ -5,91 +5,116 @@ The encoder's first pass sends the bins of each tile, and the block replays
 every context-coded bin against 16 candidate context initializations (two
 tables at eight slice QPs each), adds up each candidate's fractional-bit cost,
 and reports the cheapest candidate of each picture together with a per-CTU
-estimate at the base QP. It is built in the ASAP7 kit at 850 MHz as six
-hardened slices (`cre_slice`) and a top (`cre_top`), in two revisions: the
-base revision and an ECO revision that forwards the state loop's write-back
-and so never stalls.
+estimate at the base QP. It is built in the ASAP7 kit as six hardened slices
+(`cre_slice`) and a top (`cre_top`), in two revisions: the base revision and
+an ECO revision that forwards the state loop's write-back and so never
+stalls. Each layout is signed off in two speed grades, 850 MHz and 935 MHz.
 
 <img src="doc/images/cre_top_plan.png" alt="top plan: six slices in two rows, the top's cells in the south band, the channel and the north band, slice pins on their edges" width="480">
 
-**Status.** Release 1.2 is signed off at the specification's targets. Its
-build sources are those of commit ede5efb. One `make signoff` from a clean
-checkout of commit d729133 (ede5efb's sources, documents only after it),
-on an empty build folder, gave SIGNOFF PASS for `cre_slice` and `cre_top`
-in both revisions, and every own check of the targets that the command does
-not measure passed there: flat timing, flat clock insertion delay and skew,
-scan shift through every chain, the four-state simulation and `make
-targets`; 6 steps passed and 0 failed (`runs/make_signoff_4.rst`, second
-run). The first such run, from a clean checkout of 943a59e, and `make
-release` on its build, updated to ede5efb, gave the figures in the table
-below (same record).
+**Status.** Release 1.3 is signed off at the specification's targets in both
+speed grades. Its build sources are those of commit 165a75a. One `make
+signoff` from a clean checkout of 165a75a, on an empty build folder, gave
+SIGNOFF PASS eight times: `cre_slice`, `cre_top` (850 MHz), `cre_slice_935`
+and `cre_top_935` (935 MHz), each in the base and ECO revisions, on the same
+layouts, and every own check of the targets that the command does not
+measure passed in both grades: flat timing, flat clock insertion delay and
+skew, scan shift through every chain, the four-state simulation and `make
+targets`; 8 steps passed and 0 failed (`runs/make_signoff_5.rst`). The
+layouts had changed, so that run wrote its figures to `runs/signoff.csv`
+(`--record`), and its record check reads "written, not compared". `make
+release` then ran the release bars on that build, all eight SIGNOFF PASS
+with the record check comparing against those figures, and `make views`
+wrote both revisions' hand-off views with the function SDC of each grade
+(same record).
 
 Two layout goals that release jobs set for the top stay open in
 `signoff/pending`, with their figures and causes. Neither is a target of the
 specification, so neither decides the sign-off:
 
-- `cre_top_cells_added`: layout adds 6,443 cells to the top against the
-  area recovery's goal of at most 5,500 (`make top-final` on 943a59e,
-  repeated in both clean runs; `runs/top_cells_1.rst`).
-- `cre_top_routing`: the top's global routing ends 20 tracks over its
-  adjusted capacity on 20 gcell edges (same runs); detailed routing closes
-  with no violation, and the routing, antenna, DRC and LVS checks pass in
-  every sign-off run.
+- `cre_top_cells_added`: layout adds 6,079 cells to the top against the
+  area recovery's goal of at most 5,500 (6,443 in release 1.2; same run).
+- `cre_top_routing`: the top's global routing ends 65 tracks over its
+  adjusted capacity on 65 gcell edges (20 in release 1.2; same run);
+  detailed routing closes with no violation, and the routing, antenna, DRC
+  and LVS checks pass in all eight runs.
 
-Release 1.2 changes no function: it traces the cells that layout adds to
-the top and cuts them from 8,743 to 6,443 (`runs/top_cells_1.rst`). Release 1.1 was built from commit 79ee274
-and release 1.0 from commit 43482e5. The base RTL is that of commit
-67496fb; the ECO revision is the patch in `eco/`. Commits after ede5efb
-change only documents and run records.
+Release 1.3 adds the 935 MHz grade and changes no function and nothing that
+chip integration sees: outline, slice positions, pins and SRAMs are those of
+release 1.2. Synthesis keeps the 850 MHz clock, so the slice's netlist is
+release 1.2's; layout closes at 1,069 ps with LVT and SLVT open to the
+repairs, balances the slice clock pins to the top's register mean, and sizes
+late clock leaves (`runs/grade_935_1.rst`). Release 1.2 was built from
+commit ede5efb, release 1.1 from 79ee274 and release 1.0 from 43482e5. The
+base RTL is that of commit 67496fb; the ECO revision is the patch in `eco/`.
+Commits after 165a75a change only documents, run records, the recorded
+figures and the layout pictures' library list.
 
 ## Targets and results
 
-Each figure names the run that made it; the records are in `runs/`. The
-sign-off figures come from the whole runs of the `signoff` command in the
-closing `make signoff` of commit 943a59e, and for the ECO top from its run
-again at ede5efb (`make_signoff_4`). The function
-figures come from the same runs and from `make ci`.
+Each figure names the run that made it; the records are in `runs/`. Unless a
+row says otherwise, the figures come from the whole runs of the `signoff`
+command and the own checks in the clean `make signoff` of 165a75a
+(`make_signoff_5`), and the function figures also from `make ci`. Where a
+cell holds two figures, they are the 850 MHz and the 935 MHz grade, side by
+side; one figure holds for both.
 
 The specification's targets, which decide the sign-off:
 
 | target | goal | `cre_slice` base | `cre_top` base | `cre_slice` ECO | `cre_top` ECO |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks |
-| setup at SS, `clk` 1176 ps | 0 ps or more | +50.3 ps | +45.2 ps | +50.5 ps | +44.9 ps |
-| hold at FF | 0 ps or more | +5.2 ps | +11.9 ps | +5.3 ps | +11.9 ps |
-| flat timing, slices included | 0 ps or more | | setup +44.6 ps SS, hold +10.6 ps FF | | setup +44.3 ps SS, hold +10.6 ps FF |
-| insertion delay, flat | 595 ps (714 `clk_lite`) | | 487.3 ps SS, 324.7 ps FF `clk`; 469.1 ps SS `clk_lite` | | 487.6 ps SS, 324.8 ps FF `clk`; 469.4 ps SS `clk_lite` |
-| skew, flat | 100 ps | 19.6 ps inside | 50.7 ps SS, 54.0 ps TT, 54.5 ps FF | | 50.7 ps SS, 53.8 ps TT, 54.4 ps FF |
-| slices' registers against the top's, flat (mean) | balanced | | -9.3 to +9.8 ps SS, -15.4 to +5.1 ps FF | | -9.0 to +10.1 ps SS, -15.3 to +5.3 ps FF |
-| static IR drop | 1.0% slice, 2.0% top, 3% together | 0.657% | 1.550% (2.21% together) | 0.657% | 1.557% (2.21% together) |
-| power at SS, sustained workload | (estimate); the top's own before and after | 33.5 mW | 206.1 mW; top's own 5.29 mW (5.23 mW in release 1.1) | 33.6 mW | 207.0 mW; top's own 5.28 mW |
+| sign-off verdict, 850 / 935 MHz | SIGNOFF PASS | PASS / PASS, 27 checks | PASS / PASS, 28 checks | PASS / PASS, 28 checks | PASS / PASS, 29 checks |
+| `clk` period, 850 / 935 MHz | 1,176 / 1,069 ps | | | | |
+| setup at SS | 0 ps or more | +105.9 / +63.9 ps | +124.5 / +17.5 ps | +105.8 / +63.8 ps | +124.5 / +17.5 ps |
+| hold at FF | 0 ps or more | +7.3 ps | +8.5 ps | +7.4 ps | +8.5 ps |
+| flat timing, slices included | 0 ps or more | | setup +118.4 / +11.4 ps SS, hold +6.9 ps FF | | setup +118.3 / +11.3 ps SS, hold +6.0 ps FF |
+| insertion delay, flat | 595 ps (714 `clk_lite`) | | 444.2 ps SS, 304.6 ps FF `clk`; 433.5 ps SS `clk_lite` | | 444.3 ps SS, 304.7 ps FF `clk`; 433.9 ps SS `clk_lite` |
+| skew, flat | 100 ps | 15.7 ps inside | 37.5 ps SS, 46.3 ps TT, 54.8 ps FF | | 37.5 ps SS, 46.4 ps TT, 54.8 ps FF |
+| static IR drop | 1.0% slice, 2.0% top, 3% together | 0.657% / 0.722% | 1.557% / 1.711% (2.21% / 2.43% together) | 0.657% / 0.722% | 1.564% / 1.718% |
+| power at SS, sustained workload | (estimate) | 33.6 / 36.9 mW, leakage 0.73 mW | 207.0 / 227.4 mW; top's own 5.25 / 5.77 mW | 33.8 / 37.1 mW | 207.8 / 228.3 mW |
 | DRC, LVS, detailed routing | clean | clean | clean | clean | clean |
 | die area (locked goal) | 7,400 to 7,500 um2; 63,500 to 65,000 um2 | 7,449.5 um2 | 64,200.1 um2 | 7,449.5 um2 | 64,200.1 um2 |
-| ECO allowance per slice | 200 added, 400 moved | | | 148 added, 53 moved (113 remapped, 34 removed) | 8 added, 0 moved |
-| cells, planned size | 12,500 a slice, 16,500 top, about 110,000 placed | 12,513 synthesized, 13,638 placed | 15,975 synthesized, 22,418 placed (104,246 in all) | 12,781 synthesized, 13,752 placed | 15,901 synthesized, 22,426 placed (104,938 in all) |
+| ECO allowance per slice | 200 added, 400 moved | | | 146 added, 49 moved | 8 added, 0 moved |
+| cells, planned size | 12,500 a slice, 16,500 top, about 110,000 placed | 12,513 synthesized, 13,782 placed | 15,918 synthesized, 21,997 placed (104,689 in all) | 12,781 synthesized, 13,892 placed | 15,839 synthesized, 22,005 placed |
 | SRAMs | 5 a slice, 30 in all | 5 | 30 in all | 5 | 30 in all |
-| utilization of the slice | 52% within 1.5 points, placed | 53.33% placed (53.62% routed) | | 53.33% placed (53.79% routed) | |
-| slice pins by destination | every bus on its edge | 200 south, 149 north, 9 west | | as base | |
+| utilization of the slice | 52% within 1.5 points, placed | 53.34% placed (53.80% routed) | | 53.34% placed (53.97% routed) | |
+| SLVT share | 28% or less | 5.4% | 3.2% | 5.3% | 3.2% |
 | `bin_rate_pct` | 100 | 100 | 100 | 100 | 100 |
 | `bin_rate_raw_pct` (distance-two reuse) | 100 in the ECO revision | 78 | 78 | 100 | 100 |
 | mutants caught | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 |
 | coverage, lines and branches | 90% | 98.9%, 95.3% | 99.0%, 97.5% | 98.2%, 94.6% | 98.7%, 97.2% |
-| scan chains | at most 700 flops | 4 of 570 and 571 | 6 of 689 and 690 | 4 of 570 to 578 | 30 in all, shifted |
-| SLVT share | 28% or less | 0% | 0% | | |
+| scan chains | at most 700 flops | 4, 2,281 flops | 30 in all, shifted | 4, shifted | 30 in all, shifted |
 
 Layout goals that release jobs set, measured and tracked (the top's by
-`make top-goals`), which do not decide the sign-off (same runs):
+`make top-goals`), which do not decide the sign-off (same run):
 
 | layout goal | goal | `cre_slice` base | `cre_top` base | `cre_slice` ECO | `cre_top` ECO |
 |---|---|---|---|---|---|
-| setup margin at SS, for a later ECO | 35 ps (release 1.2) | +50.3 ps | +45.2 ps | +50.5 ps | +44.9 ps |
-| hold margin at FF | 5 ps (release 1.2) | +5.2 ps | +11.9 ps | +5.3 ps | +11.9 ps |
-| flat margins, slices included | 35 ps setup SS, 5 ps hold FF (release 1.2) | | +44.6 ps, +10.6 ps | | +44.3 ps, +10.6 ps |
-| global routing of the top | no edge over adjusted capacity | | 20 tracks over on 20 gcell edges (open) | | as base (layout ECO) |
-| cells added by layout at the top | at most 5,500 (release 1.2 goal) | | 6,443 (open; 8,743 in release 1.1) | | 8 by the layout ECO over the base |
+| setup margin at SS, for a later ECO | 35 ps at 850 MHz (release 1.2) | +105.9 ps | +124.5 ps | +105.8 ps | +124.5 ps |
+| hold margin at FF | 5 ps (release 1.2) | +7.3 ps | +8.5 ps | +7.4 ps | +8.5 ps |
+| flat margins, slices included | 35 ps setup SS, 5 ps hold FF (release 1.2) | | +118.4 ps, +6.9 ps | | +118.3 ps, +6.0 ps |
+| global routing of the top | no edge over adjusted capacity | | 65 tracks over on 65 gcell edges (open; 20 in release 1.2) | | as base (layout ECO) |
+| cells added by layout at the top | at most 5,500 (release 1.2 goal) | | 6,079 (open; 6,443 in release 1.2) | | 8 by the layout ECO over the base |
+
+Release 1.2 against release 1.3 at both grades (`runs/make_signoff_5.rst`,
+`runs/grade_935_1.rst`; release 1.2 from its own record and, at 1,069 ps,
+from the sign-off timing group and the power and IR checks run on a build of
+its sources):
+
+| figure | release 1.2, 850 / 935 MHz | release 1.3, 850 / 935 MHz |
+|---|---|---|
+| setup at SS: slice, top, flat | +50.3 / -28.2, +45.2 / -61.8, +44.6 / -62.4 ps | +105.9 / +63.9, +124.5 / +17.5, +118.4 / +11.4 ps |
+| hold at FF: slice, top, flat | +5.2, +11.9, +10.6 ps | +7.3, +8.5, +6.9 ps |
+| cells by threshold, slice | RVT 91.9%, LVT 8.1%, SLVT 0% | RVT 81.4%, LVT 13.1%, SLVT 5.4% |
+| cells by threshold, top | RVT 92.5%, LVT 7.5%, SLVT 0% | RVT 88.0%, LVT 8.9%, SLVT 3.2% |
+| cells added by layout: slice, top | 1,125, 6,443 | 1,269, 6,079 |
+| power at SS, slice | 33.5 / 36.8 mW, leakage 0.68 mW | 33.6 / 36.9 mW, leakage 0.73 mW |
+| power at SS, top's own | 5.29 / 5.82 mW, leakage 0.064 mW | 5.25 / 5.77 mW, leakage 0.115 mW |
+| static IR drop: slice, top | 0.657% / 0.722%, 1.550% / not run | 0.657% / 0.722%, 1.557% / 1.711% |
+| flat skew at SS, TT, FF | 50.7, 54.0, 54.5 ps | 37.5, 46.3, 54.8 ps |
 
 The requirements estimated about 22,000 cells a slice and 14,000 at the top
-(146,000 placed). The design synthesizes to 12,513 and 15,975 at
+(146,000 placed). The design synthesizes to 12,513 and 15,918 at
 `NCAND = 16`, and a larger `NCAND` would need six state banks a slice (42
 SRAMs against the required 30) and break the ECO's cell bound
 (`runs/ncand.rst`). The planned size is therefore the measured one, about
@@ -102,57 +127,69 @@ The two open layout goals; neither is a target of the specification. Each
 stands in `signoff/pending` with its figure and cause, and `make top-goals`
 judges them on the built top.
 
-- `cre_top_cells_added`: layout adds 6,443 cells to the top's 15,975
-  synthesized ones, against a goal of at most 5,500 (8,743 in release 1.1).
-  About 4,400 repeaters sit on nets that cross the die by plan: the
-  reduction's wide selects, the init engine's broadcast to the six slices,
-  and the slices' log and totals outputs. Hold needs one cell on each of about
-  700 ends, most behind the stream inputs, whose minimum delay counts from
-  the registers' mean clock arrival, and behind the slice outputs. Keeping
-  no buffers from timing-driven placement gave 5,758 added, but global
-  routing then ended 1,306 tracks over (`runs/top_cells_1.rst`).
-- `cre_top_routing`: global routing of the top ends 20 tracks over the
+- `cre_top_cells_added`: layout adds 6,079 cells to the top's 15,918
+  synthesized ones, against a goal of at most 5,500 (6,443 in release 1.2,
+  8,743 in release 1.1). About 4,400 repeaters sit on nets that cross the
+  die by plan: the reduction's wide selects, the init engine's broadcast to
+  the six slices, and the slices' log and totals outputs. Hold needs one cell
+  on each of about 700 ends, most behind the stream inputs, whose minimum
+  delay counts from the registers' mean clock arrival, and behind the slice
+  outputs. Keeping no buffers from timing-driven placement gave 5,758 added,
+  but global routing then ended 1,306 tracks over (`runs/top_cells_1.rst`).
+- `cre_top_routing`: global routing of the top ends 65 tracks over the
   adjusted capacity (the capacity less what the flow keeps for detailed
-  routing) on 20 gcell edges, one track each, all with free tracks, against 2
-  in release 1.1. The first route of the placed top is 4 over on 3 edges;
-  the whole re-route after the repair on global routes ends at 20. Detailed
-  routing closes with no violation. Release 1.1's settings reach 2 over with
-  2,300 more cells (`runs/top_route_5.rst`, `runs/top_cells_1.rst`).
+  routing) on 65 gcell edges, one track each, all with free tracks (20 in
+  release 1.2, 2 in release 1.1). The first route of the placed top is 55
+  over on 55 edges; the top closed at 935 MHz carries more repair on its
+  long nets. Detailed routing closes with no violation
+  (`runs/grade_935_1.rst`, `runs/top_route_5.rst`).
 
 Cells that layout adds to the top, by the step that named them
 (`flow/scripts/cell_growth.py`; release 1.1 from its closing run, release
-1.2 from `make top-final` on 943a59e, which the clean run repeated):
+1.2 from `make top-final` on 943a59e, release 1.3 from the clean run of
+165a75a):
 
-| step | release 1.1 | release 1.2 |
-|---|---|---|
-| setup repair, rebuffering | 4,596 | 3,538 |
-| hold repair | 1,099 | 944 |
-| slew and load buffering | 2,016 | 848 |
-| port buffers | 451 | 456 |
-| long-wire buffering | 333 | 379 |
-| clock tree | 172 | 215 |
-| setup repair, logic remapped | 501 | 204 |
-| tie cells and scan port buffers | 46 | 46 |
-| removed by repair | -471 | -187 |
-| placed cells | 24,718 | 22,418 |
-| added (placed less synthesized) | 8,743 | 6,443 |
+| step | release 1.1 | release 1.2 | release 1.3 |
+|---|---|---|---|
+| setup repair, rebuffering | 4,596 | 3,538 | 3,373 |
+| hold repair | 1,099 | 944 | 944 |
+| slew and load buffering | 2,016 | 848 | 677 |
+| port buffers | 451 | 456 | 453 |
+| long-wire buffering | 333 | 379 | 386 |
+| clock tree | 172 | 215 | 145 |
+| setup repair, logic remapped | 501 | 204 | 689 |
+| tie cells and scan port buffers | 46 | 46 | 46 |
+| removed by repair | -471 | -187 | -634 |
+| placed cells | 24,718 | 22,418 | 21,997 |
+| added (placed less synthesized) | 8,743 | 6,443 | 6,079 |
 
 Weaknesses seen and not closed:
 
-- The flat clock skew rose from 41.3 to 50.7 ps at SS and from 38.8 to
-  54.5 ps at FF (limit 100 ps); the top's own registers now spread from
-  444.3 to 487.3 ps at SS. We have not traced which step of the new flow
-  (recovery, or hold on the routed top) moved them.
-- The top's own power did not fall: 5.29 mW at SS on the workload against
-  5.23 mW (the top's sign-off power less its six slices).
+- The 935 MHz grade closes with +17.5 ps of setup at the top and +11.4 ps
+  flat at SS, on the stream ports and in the reduction and log merge, and
+  the ECO revision's top keeps the same. A later functional change at the top
+  has little room in that grade; the slice keeps +63.9 ps.
+- The flat skew at FF stays at 54.8 ps (54.5 in release 1.2); the slice clock
+  pins are balanced at SS only, and FF was not traced. At SS it fell from
+  50.7 to 37.5 ps.
+- The slice clock pins are balanced on the flow's own extraction; flat
+  timing on the sign-off extraction read the same pins up to 10 ps apart in
+  a trial (`runs/grade_935_1.rst`, trial 3).
+- Fill: the platform adds LVT and SLVT fill and decap cells when those
+  thresholds are in use, so a slice holds 784 SLVT fill and decap cells. Their
+  leakage was not separated from the cells'; restricting the fill to RVT was
+  not tried.
+- Leakage rose with the threshold swaps: 0.677 to 0.734 mW a slice and 0.064
+  to 0.115 mW for the top's own cells at SS; the top's own power at 850 MHz
+  fell from 5.29 to 5.25 mW.
 - The top's worst setup paths run inside the reduction and the log merge,
   whose selects fan out across the north band or climb from the south band;
   their slack follows placement (`runs/top_route_5.rst`,
   `runs/top_cells_1.rst`).
 - The 546 hold buffers of the release 1.0 record were not reproduced by
   rebuilding its sources (1,060); the cause is not found.
-- The slice's own hold margin at FF is +5.2 ps (release 1.0: +12.6 ps); flat
-  hold with the slices keeps +10.6 ps.
+- The slice's own hold margin at FF is +7.3 ps (release 1.2: +5.2 ps); flat
+  hold with the slices keeps +6.9 ps (+6.0 ps in the ECO revision).
 - The output-register rule of the slice's floorplan check allows 36 um, a
   third of the slice's height; `init_req` stands 32.8 um from its pin
   (`runs/slice_pins_1.rst`).
@@ -165,19 +202,27 @@ Weaknesses seen and not closed:
 - Three top mutants survive that no test reaches (`runs/mutants_2.rst`).
 - Paths, power and drop through the SRAMs rest on their typical-only
   Liberty and the specification's macro power, so they are estimates.
+- The clean run of release 1.3 recorded its figures (`--record`), so its
+  own record check compared nothing; the release bars on the same build did
+  compare them. A second clean run against the committed figures has not
+  been completed.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
-self-checks, checks that the generated cases match the model, runs the
-sign-off command's lock, design, bench, coverage and mutant checks at both
-levels and its lock, design and bench checks on the ECO revision, takes the
-slice through global placement with its constraint and floorplan checks,
-proves that netlist equal to the RTL, and runs the early sign-off of both
-levels, the four-state reset check, the saturation unit tests and the scan
-shift of every chain. It ends with a line `N passed, N failed`. From a
-fresh clone of 943a59e with an empty `HOME`, `.ci/run` printed `12 passed,
-0 failed`; its steps took 1,454 s.
+self-checks, checks that the generated cases match the model and that the
+935 MHz design descriptions match their generator, runs the sign-off
+command's lock, design, bench, coverage and mutant checks at both levels, the
+lock on the 935 MHz configurations, and its lock, design and bench checks on
+the ECO revision, takes the slice through global placement with its
+constraint and floorplan checks, proves that netlist equal to the RTL, and
+runs the early sign-off of both levels in both grades, the four-state reset
+check, the saturation unit tests and the scan shift of every chain. It ends
+with a line `N passed, N failed`. From a fresh clone of 99b5871 with an
+empty `HOME`, `.ci/run` printed `14 passed, 0 failed` in 22 minutes 53
+seconds. A clone of b833e60 before it had failed `function-935`, which then
+judged only the lock and so nothing where no locked copy sits beside the
+checkout; 99b5871 adds the design check there.
 
 | target | what it does |
 |---|---|
@@ -187,13 +232,15 @@ fresh clone of 943a59e with an empty `HOME`, `.ci/run` printed `12 passed,
 | `make slice-views` | the slice's LEF and Liberty views for the top |
 | `make eco-src`, `make eco-synth` | the ECO patch on a copy of the sources, and its synthesis |
 | `make eco-slice`, `make eco-top` | the layout ECO on the routed base databases |
-| `make signoff` | both revisions of every level from the sources, all four whole sign-off runs and the own checks |
-| `make views` | hand-off views of both revisions in `build/handoff/` |
-| `make release` | the sign-off command's release bars on the built layouts of both revisions and levels, after `make signoff` |
+| `make signoff` | both revisions of every level from the sources, the eight whole sign-off runs (both grades side by side) and the own checks of each grade; `SIGNOFF_OPTIONS=--record` records the figures after a layout change |
+| `make views` | hand-off views of both revisions in `build/handoff/`, with the function SDC of each grade |
+| `make release` | the sign-off command's release bars on the built layouts of both revisions, levels and grades, after `make signoff` |
+| `make designs`, `make designs-check` | writes the 935 MHz design descriptions from the 850 MHz ones, and checks the committed ones |
+| `make grade-paths-slice`, `make grade-paths-top` | setup at SS by path class at `GRADE_PERIOD`, each class's worst path split into cells, wires, SRAM and clock |
 | `make xcheck` | four-state reset simulation: no control output unknown after reset |
 | `make unit` | saturation tests of the accumulators and picture sums, and the register readout test |
 | `make scan-shift` | shifts patterns through all 30 scan chains |
-| `make flat-timing`, `make flat-clock` | flat timing and clock arrivals of the top with its slices |
+| `make flat-timing`, `make flat-clock` | flat timing and clock arrivals of the top with its slices (850 MHz; `-935` targets for the other grade) |
 | `make flat-budget` | the slice pins' earliest inputs and the top's capture margins, flat |
 | `make targets` | size, utilization, shape, channels, SLVT share, layers and IR split |
 | `make top-crossings` | nets across each slice, column gap and the channel, by bus, on the top's global routes |

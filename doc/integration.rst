@@ -36,8 +36,8 @@ the chip sees:
 
 * The top's global routing ends 65 tracks over its adjusted capacity on 65
   gcell edges. The adjusted capacity is the flow's own reservation for the
-  detailed router; detailed routing has no violation, and the routing,
-  antenna, DRC and LVS checks pass.
+  detailed router; detailed routing has no violation, and the routing, DRC
+  and LVS checks pass (the kit has no antenna rules).
 * Layout adds 6,079 cells to the top against a goal of at most 5,500 that
   the area recovery set for itself.
 

@@ -36,8 +36,9 @@ specification, so neither decides the sign-off:
   area recovery's goal of at most 5,500 (6,443 in release 1.2; same run).
 - `cre_top_routing`: the top's global routing ends 65 tracks over its
   adjusted capacity on 65 gcell edges (20 in release 1.2; same run);
-  detailed routing closes with no violation, and the routing, antenna, DRC
-  and LVS checks pass in all eight runs.
+  detailed routing closes with no violation, and the routing, DRC and LVS
+  checks pass in all eight runs (the antenna check is not applicable: the
+  kit has no antenna rules).
 
 Release 1.3 adds the 935 MHz grade and changes no function and nothing that
 chip integration sees: outline, slice positions, pins and SRAMs are those of
@@ -48,7 +49,8 @@ late clock leaves (`runs/grade_935_1.rst`). Release 1.2 was built from
 commit ede5efb, release 1.1 from 79ee274 and release 1.0 from 43482e5. The
 base RTL is that of commit 67496fb; the ECO revision is the patch in `eco/`.
 Commits after 165a75a change only documents, run records, the recorded
-figures and the layout pictures' library list.
+figures, the layout pictures' library list and CI's check of the 935 MHz
+configurations; none changes a layout.
 
 ## Targets and results
 

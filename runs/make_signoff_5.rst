@@ -134,3 +134,31 @@ mW and 1.550% at 850 MHz, and no whole-top power or IR of release 1.2 at
 935 MHz was run. Setup and hold of the release 1.2 layouts at 1,069 ps are
 in *Speed grade 935 MHz: where the period goes, and the closure*: slice
 -28.2 ps and top -61.8 ps at SS, flat -62.4 ps; hold met.
+
+Second clean run, against the recorded figures
+==============================================
+
+We cloned commit ce23fa3 (the build sources of 165a75a, with the recorded
+figures of b833e60 and documents) into an empty folder with an empty build
+folder and ran ``make signoff`` without ``--record`` (06:57 to 08:34). Each
+run's record check compared its figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS cre_slice-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cre_slice_935-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cre_top-base: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cre_top_935-base: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cre_slice-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cre_slice_935-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cre_top-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   SIGNOFF PASS cre_top_935-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   PASS signoff-slice (1309 s, log build/steps/signoff-slice.log)
+   PASS signoff-top (1924 s, log build/steps/signoff-top.log)
+   PASS own-checks (277 s, log build/steps/own-checks.log)
+   PASS own-checks-935 (50 s, log build/steps/own-checks-935.log)
+   PASS signoff-eco-slice (558 s, log build/steps/signoff-eco-slice.log)
+   PASS signoff-eco-top (1362 s, log build/steps/signoff-eco-top.log)
+   PASS own-checks-eco (283 s, log build/steps/own-checks-eco.log)
+   PASS own-checks-eco-935 (45 s, log build/steps/own-checks-eco-935.log)
+   8 passed, 0 failed

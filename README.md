@@ -26,7 +26,10 @@ layouts had changed, so that run wrote its figures to `runs/signoff.csv`
 release` then ran the release bars on that build, all eight SIGNOFF PASS
 with the record check comparing against those figures, and `make views`
 wrote both revisions' hand-off views with the function SDC of each grade
-(same record).
+(same record). A second `make signoff` from a clean checkout of ce23fa3 (same
+build sources), without recording, gave SIGNOFF PASS eight times with each
+run's record check comparing against the committed figures, and every own
+check passed (same record).
 
 Two layout goals that release jobs set for the top stay open in
 `signoff/pending`, with their figures and causes. Neither is a target of the
@@ -204,10 +207,6 @@ Weaknesses seen and not closed:
 - Three top mutants survive that no test reaches (`runs/mutants_2.rst`).
 - Paths, power and drop through the SRAMs rest on their typical-only
   Liberty and the specification's macro power, so they are estimates.
-- The clean run of release 1.3 recorded its figures (`--record`), so its
-  own record check compared nothing; the release bars on the same build did
-  compare them. A second clean run against the committed figures has not
-  been completed.
 
 ## Building and testing
 

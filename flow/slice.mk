@@ -22,7 +22,7 @@ SLICE_FLOORPLAN_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_CONFIG) \
   flow/scripts/slice_floorplan.tcl flow/scripts/slice_macros.tcl flow/scripts/slice_pins.tcl \
   flow/scripts/slice_tapcell.tcl flow/scripts/slice_pdn.tcl flow/scripts/scan_swap.tcl
 SLICE_GLOBAL_PLACE_INPUTS = $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_SDC) $(SLICE_CONFIG) \
-  flow/scripts/scan_stitch.tcl flow/scripts/dead_cells.tcl
+  flow/scripts/spare_cells.tcl flow/scripts/scan_stitch.tcl flow/scripts/dead_cells.tcl
 SLICE_PLACE_INPUTS = $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_SDC) $(SLICE_CONFIG)
 SLICE_CTS_INPUTS = $(SLICE_RESULTS)/3_place.odb $(SLICE_SDC) $(SLICE_CONFIG) flow/scripts/slice_cts.tcl \
   flow/scripts/slice_repair.tcl flow/scripts/scan_reorder.tcl tools/slice_cts.tcl flow/scripts/dead_cells.tcl
@@ -134,7 +134,7 @@ $(SLICE_VIEW_FILES) &: $(SLICE_WORK)/views.sha
 
 # Checks of a saved stage: each mode's constraints (function as sign-off
 # reads it, function with the test inputs free as the flow reads it, and
-# shift), then the floorplan and scan targets.
+# shift), then the floorplan and scan targets and the spare cells.
 define slice_stage_checks
 	CHECK_ODB=$(1) CHECK_SDC=$(SLICE_SDC) CHECK_LIBS="$(LAYOUT_LIBS)" \
 	  $(LAYOUT_RUN) flow/scripts/check_constraints.tcl
@@ -144,6 +144,8 @@ define slice_stage_checks
 	  $(LAYOUT_RUN) flow/scripts/check_constraints.tcl
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  SLICE_ODB=$(CURDIR)/$(1) SLICE_CHECK_STAGE=$(2)
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_spares.tcl RUN_LOG_NAME_STEM=check_spares \
+	  CHECK_ODB=$(CURDIR)/$(1) CHECK_STAGE=$(2)
 endef
 
 # Timing of the placed slice at the slow corner

@@ -24,7 +24,8 @@ TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(TOP_SL
 TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_CONFIG) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SLOW) \
   $(TOP_SLICE_LIB_FAST) flow/scripts/top_floorplan.py flow/scripts/top_floorplan.tcl \
   flow/scripts/top_tapcell.tcl flow/scripts/top_pdn.tcl flow/scripts/scan_swap.tcl
-TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) flow/cre_top/layer_rc.tcl flow/scripts/scan_stitch.tcl \
+TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) flow/cre_top/layer_rc.tcl flow/scripts/spare_cells.tcl \
+  flow/scripts/scan_stitch.tcl \
   flow/scripts/top_place_repair.tcl flow/scripts/top_timing.tcl flow/scripts/dead_cells.tcl
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_SDC) flow/scripts/top_cts.tcl \
   flow/scripts/top_repair.tcl flow/scripts/hold_cells.tcl tools/top_cts.tcl flow/scripts/dead_cells.tcl
@@ -165,6 +166,12 @@ top-timing: $(TOP_RESULTS)/3_place.odb
 top-early: $(TOP_WORK)/cre_top_placed.def
 	signoff run signoff/cre_top.toml --early $<
 	signoff run signoff/cre_top_935.toml --early $<
+
+# Spare cells of the placed top
+.PHONY: top-check
+top-check: $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_spares.tcl RUN_LOG_NAME_STEM=check_spares \
+	  CHECK_ODB=$(CURDIR)/$<
 
 FORCE:
 

@@ -67,6 +67,19 @@ export SCAN_STRIPE = 5.4
 export SCAN_SYNC_FIRST_STAGE = *.meta*
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
+# Spare cells: seven clusters, one beside each bank's pin face, one facing
+# the log RAM's pins and two by the bin and tile pins, as many as the
+# utilization ceiling leaves room for
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_ROOT)/flow/scripts/spare_cells.tcl
+export SPARE_FLOP = SDFHx1_ASAP7_75t_R
+export SPARE_CLOCKS = clk clk
+export SPARE_GATES = NAND2xp5_ASAP7_75t_R NOR2xp33_ASAP7_75t_R INVx1_ASAP7_75t_R AOI22xp5_ASAP7_75t_R \
+  OAI22xp5_ASAP7_75t_R BUFx2_ASAP7_75t_R
+export SPARE_TIED_HIGH = NAND2 AOI22
+export SPARE_MACRO_GAP = 3.5
+export SPARE_MACRO_HALO = $(MACRO_ROWS_HALO_X)
+export SPARE_PIN_REACH = 4
+
 # Placement and routing layers
 export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2

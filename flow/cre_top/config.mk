@@ -92,6 +92,26 @@ export GPL_KEEP_OVERFLOW = 0.2
 export LAYER_PARASITICS_FILE = $(TOP_ROOT)/flow/cre_top/layer_rc.tcl
 export TOP_SIGNAL_WIRE_R = 0.0186
 export TOP_SIGNAL_WIRE_C = 0.164
+# Spare cells, about 1% of the cell area: six clusters by the register slave
+# with flops of clk_lite and clk, and seven along each band. The register
+# slave's clusters lean to two-input NAND and NOR gates and inverters, which
+# address decodes take most of: the trial synthesis of the metal patch in
+# spare kinds gave 26 NOR2, 19 NAND2, 17 INV, 5 AOI22 and 2 OAI22.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_ROOT)/flow/scripts/spare_cells.tcl
+export SPARE_FLOP = SDFHx1_ASAP7_75t_R
+export SPARE_CLOCKS = clk clk
+export SPARE_GATES = NAND2xp5_ASAP7_75t_R NOR2xp33_ASAP7_75t_R INVx1_ASAP7_75t_R AOI22xp5_ASAP7_75t_R \
+  OAI22xp5_ASAP7_75t_R BUFx2_ASAP7_75t_R
+export SPARE_TIED_HIGH = NAND2 AOI22
+export SPARE_MACRO_GAP = 3
+export SPARE_WEST_COLUMNS = 3
+export SPARE_WEST_PITCH = 11
+export SPARE_WEST_GATES = NAND2xp5_ASAP7_75t_R NAND2xp5_ASAP7_75t_R NAND2xp5_ASAP7_75t_R NAND2xp5_ASAP7_75t_R \
+  NAND2xp5_ASAP7_75t_R NOR2xp33_ASAP7_75t_R NOR2xp33_ASAP7_75t_R NOR2xp33_ASAP7_75t_R NOR2xp33_ASAP7_75t_R \
+  NOR2xp33_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R \
+  AOI22xp5_ASAP7_75t_R OAI22xp5_ASAP7_75t_R BUFx2_ASAP7_75t_R
+export SPARE_WEST_CLOCKS = u_clock_reset.u_lite_gate.u_icg/GCLK u_clock_reset.u_lite_gate.u_icg/GCLK clk
+export SPARE_BAND_CLUSTERS = 7
 export PLACE_DENSITY = 0.55
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
 
@@ -20,6 +21,11 @@ STEPS = [
     ("tie cells", r".*_\d+$"),
 ]
 SKIP = re.compile(r"^(TAPCELL|FILLER|DECAP|TAP|PHY_EDGE|ENDCAP)", re.I)
+SPARE = re.compile(r"^spare_")
+
+# Cell sizes come from the LEFs that the build exports for synthesis, which
+# hold the masters of every spare cell.
+DEFAULT_LEFS = os.environ.get("SYNTH_LEFS", "").split()
 
 
 def instances(path):
@@ -31,15 +37,34 @@ def instances(path):
     return found
 
 
+def spare_cells(found, lefs):
+    """Count and area in um2 of the spare cells among a netlist's instances."""
+    sizes = {}
+    for path in lefs:
+        text = open(path).read()
+        for name, width, height in re.findall(
+                r"^MACRO\s+(\S+)\s.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M):
+            sizes[name] = float(width) * float(height)
+    cells = [cell for name, cell in found.items() if SPARE.match(name)]
+    unknown = sorted({cell for cell in cells if cell not in sizes})
+    if unknown:
+        raise SystemExit(f"no size in the LEFs ({' '.join(lefs) or 'none given'}) for the spare cells' "
+                         f"masters {', '.join(unknown)}")
+    return len(cells), sum(sizes[cell] for cell in cells)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("synthesized")
     parser.add_argument("routed")
+    parser.add_argument("--lef", nargs="+", default=DEFAULT_LEFS, help="cell LEFs, for the spare cells' area")
     args = parser.parse_args()
 
     before = instances(args.synthesized)
     after = instances(args.routed)
-    added = {name: cell for name, cell in after.items() if name not in before and not SKIP.match(cell)}
+    added = {name: cell for name, cell in after.items()
+             if name not in before and not SKIP.match(cell) and not SPARE.match(name)}
+    spares, spare_area = spare_cells(after, args.lef)
     removed = [name for name in before if name not in after]
 
     counts = collections.Counter()
@@ -51,6 +76,7 @@ def main():
 
     print(f"synthesized {len(before):,} cells, routed {len(after):,} without taps and fill")
     print(f"added {len(added):,}, removed {len(removed):,} (buffers taken out by repair, merged logic)")
+    print(f"spare cells {spares:,}, {spare_area:.3f} um2, placed by the flow and not counted as added")
     for label, count in counts.most_common():
         print(f"{count:8,}  {label}")
     return 0

@@ -63,7 +63,7 @@ def read_def(path, lefs):
     text = open(path).read()
     masters = lef_masters(lefs)
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    design = {"cells": [], "blocks": [], "area": 0.0, "unplaced": 0}
+    design = {"cells": [], "blocks": [], "area": 0.0, "unplaced": 0, "spares": 0, "spare_area": 0.0}
 
     for statement in section(text, "COMPONENTS").split(";"):
         match = re.match(r"\s*-\s+(\S+)\s+(\S+)", statement)
@@ -85,6 +85,9 @@ def read_def(path, lefs):
             if place.group(3) in ("E", "W", "FE", "FW"):
                 width, height = height, width
             design["blocks"].append((name, master, x, y, x + width, y + height))
+        elif name.startswith("spare_"):
+            design["spares"] += 1
+            design["spare_area"] += width * height
         elif kind != "CORE WELLTAP":
             design["cells"].append(master)
 
@@ -159,7 +162,8 @@ def main():
         routed = 100 * slice_def()["area"] / (width * height)
         added = len(slice_def()["cells"]) - len(placed["cells"])
         return (abs(value - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
-                f"placed {value:.2f}% (cells, taps and macros over the {width:.3f} x {height:.3f} um core), "
+                f"placed {value:.2f}% (cells, spare cells, taps and macros over the "
+                f"{width:.3f} x {height:.3f} um core), "
                 f"target {UTILIZATION_PCT:.0f}% within {UTILIZATION_TOLERANCE} points; routed {routed:.2f}%, "
                 f"{added:+,} cells from the clock tree and repair")
 
@@ -209,7 +213,7 @@ def main():
         count = sum(master.endswith("_SL") for master in cells)
         value = 100 * count / len(cells)
         return (value <= SLVT_PCT,
-                f"{value:.1f}% ({count:,} of {len(cells):,} cells, taps and fill left out), "
+                f"{value:.1f}% ({count:,} of {len(cells):,} cells, taps, fill and spare cells left out), "
                 f"target {SLVT_PCT:.0f}% or less")
 
     def layers(level):
@@ -239,7 +243,8 @@ def main():
         unplaced = slice_design["unplaced"] + top_design["unplaced"]
         ok = abs(cells / PLANNED_CELLS - 1) <= SIZE_TOLERANCE and srams == PLANNED_SRAMS and unplaced == 0
         return (ok,
-                f"{cells:,} placed cells ({count} x {slice_cells:,} + {top_cells:,}, taps and fill left out), "
+                f"{cells:,} placed cells ({count} x {slice_cells:,} + {top_cells:,}, "
+                f"taps, fill and spare cells left out), "
                 f"{srams} SRAMs ({count} x {slice_srams} + {top_srams}), {unplaced} unplaced, "
                 f"target the planned {PLANNED_CELLS:,} cells (within {100 * SIZE_TOLERANCE:.0f}%) and {PLANNED_SRAMS} SRAMs")
 
@@ -287,6 +292,15 @@ def main():
             ok, text = False, f"cannot be checked: {error}"
         failed += not ok
         print(f"{'PASS' if ok else 'FAIL'} {name}: {text}")
+
+    # Spare cells, listed apart
+    try:
+        spares = [f"{level} {design['spares']:,} cells, {design['spare_area']:.3f} um2"
+                  for level, design in (("cre_slice placed", read_def(args.slice_placed_def, lefs)),
+                                        ("cre_slice", slice_def()), ("cre_top", top_def()))]
+        print(f"NOTE spare cells: {'; '.join(spares)}; in the slice's utilization, out of the SLVT shares and the size")
+    except (OSError, KeyError, ValueError, AttributeError) as error:
+        print(f"NOTE spare cells: cannot be read: {error}")
 
     print(f"{'FAIL' if failed else 'PASS'}: {len(items) - failed} of {len(items)} met, {failed} failed")
     return 1 if failed else 0

@@ -4,9 +4,16 @@
 # Each stage that repairs sweeps such cells, and every later stage stops on
 # any cell that still drives nothing.
 
+set ::idle_cells {}
+
 proc dead_cells {} {
   set dead {}
   foreach inst [[ord::get_db_block] getInsts] {
+    # Spare gates drive nothing until a fix uses them, and a metal fix
+    # leaves the cells that it replaces in place with their outputs open
+    if {[string match spare_* [$inst getName]] || [dict exists $::idle_cells [$inst getName]]} {
+      continue
+    }
     set outputs 0
     set loaded 0
     foreach iterm [$inst getITerms] {

@@ -4,6 +4,13 @@ read_db $::env(ECO_CHECK_ODB)
 set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] dead_cells.tcl]
+if {[info exists ::env(ECO_CHECK_IDLE)]} {
+  set handle [open $::env(ECO_CHECK_IDLE)]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    dict set ::idle_cells $name 1
+  }
+  close $handle
+}
 check_dead_cells "the ECO"
 
 # Scan chains
@@ -29,7 +36,7 @@ proc scan_next {net} {
     if {[$iterm isInputSignal] && [[$inst getMaster] isBlock]} {
       set block_input [list block $inst]
     }
-    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} continue
     set step [scan_next [[$inst findITerm Y] getNet]]
     if {[lindex $step 0] in {flop port}} {
       return $step

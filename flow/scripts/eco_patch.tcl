@@ -79,7 +79,7 @@ proc scan_successor {flop} {
       if {[[$load getMTerm] getName] eq "SI"} {
         return $load
       }
-      if {[regexp {^(BUF|HB|INV)} [[[$load getInst] getMaster] getName]]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} [[[$load getInst] getMaster] getName]]} {
         lappend pending [list [[[$load getInst] findITerm Y] getNet] $load]
       }
     }
@@ -222,6 +222,7 @@ while {1} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    if {[string match spare_* [$inst getName]]} continue
     set outputs 0
     set used 0
     foreach iterm [$inst getITerms] {

@@ -92,14 +92,19 @@ def main():
     parser.add_argument("--grt-log", required=True, help="log of the top's global routing")
     parser.add_argument("--route-log", required=True, help="log of the top's detailed routing")
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--lef", nargs="+", default=cell_growth.DEFAULT_LEFS,
+                        help="cell LEFs, for the spare cells' area")
     args = parser.parse_args()
 
     before = cell_growth.instances(args.synth)
     after = cell_growth.instances(args.routed)
     if not before or not after:
         raise SystemExit("top goals: no cells read from the netlists")
-    kept = [name for name, cell in after.items() if not cell_growth.SKIP.match(cell)]
+    # Spare cells are listed apart, not counted as added
+    kept = [name for name, cell in after.items()
+            if not cell_growth.SKIP.match(cell) and not cell_growth.SPARE.match(name)]
     added = len(kept) - len(before)
+    spares, spare_area = cell_growth.spare_cells(after, args.lef)
     top = figures(args.top_report)
     part = figures(args.slice_report)
     try:
@@ -117,7 +122,8 @@ def main():
     listed = pending_keys(args.pending)
 
     goals = [
-        ("cre_top_cells_added", f"cells added by layout {added:,} (at most {MAX_ADDED:,})", added <= MAX_ADDED),
+        ("cre_top_cells_added", f"cells added by layout {added:,}, spare cells left out (at most {MAX_ADDED:,})",
+         added <= MAX_ADDED),
         ("cre_top_setup_margin", f"setup at SS: top {top_setup:+.1f} ps, flat {flat_setup:+.1f} ps "
          f"(at least +{MIN_SETUP_PS:g})", min(top_setup, flat_setup) >= MIN_SETUP_PS),
         ("cre_top_hold_margin", f"hold at FF: slice {slice_hold:+.1f} ps, top {top_hold:+.1f} ps, flat "
@@ -138,6 +144,7 @@ def main():
             status = "FAIL (missed)"
             failed += 1
         print(f"{key:24} {status:18} {text}")
+    print(f"{'spare cells':24} {'':18} {spares:,} cells, {spare_area:.3f} um2, not counted as added")
     print(f"{'record':24} {'':18} top's own power {own_power:.2f} mW at SS on the workload, drop {drop:.3f}%")
     print("top-goals " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0

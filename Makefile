@@ -17,6 +17,8 @@ include flow/slice.mk
 include flow/top.mk
 include flow/eco.mk
 include flow/eco_layout.mk
+include flow/metal.mk
+include flow/metal_layout.mk
 include tests/sim.mk
 include tests/unit.mk
 include flow/targets.mk
@@ -65,23 +67,32 @@ function-935:
 	$(SIGNOFF) run signoff/cre_slice_935.toml --only lock,design --out build/signoff/function-slice-935
 	$(SIGNOFF) run signoff/cre_top_935.toml --only lock,design --out build/signoff/function-top-935
 
-# The test command of the repository
+# The test command of the repository. The checks of the sources and those of
+# the layout share no built file, so the two groups run side by side, each
+# with its own summary.
+CI_SOURCE_STEPS = model-test cases-check designs-check unit xcheck xcheck-metal function-slice function-top \
+  function-935 function-eco function-metal
+CI_LAYOUT_STEPS = ci-slice-place slice-check slice-early top-early top-check scan-shift
+
 ci:
-	scripts/run_steps.sh model-test cases-check designs-check unit xcheck function-slice function-top function-935 \
-	  function-eco ci-slice-place \
-	  slice-check slice-early top-early scan-shift
+	@mkdir -p build/steps
+	scripts/run_steps.sh $(CI_SOURCE_STEPS) > build/steps/ci-sources.txt 2>&1 & sources=$$!; \
+	scripts/run_steps.sh $(CI_LAYOUT_STEPS) > build/steps/ci-layout.txt 2>&1; layout=$$?; \
+	wait $$sources; sources=$$?; \
+	cat build/steps/ci-sources.txt build/steps/ci-layout.txt; \
+	test $$sources = 0 && test $$layout = 0
 
 # Every level of both revisions from the sources to GDS, the whole sign-off
 # of each, and the project's own checks. Runs outside CI; its failures are
 # the next work.
 signoff:
 	scripts/run_steps.sh signoff-slice signoff-top own-checks own-checks-935 signoff-eco-slice signoff-eco-top \
-	  own-checks-eco own-checks-eco-935
+	  own-checks-eco own-checks-eco-935 signoff-metal-top own-checks-metal own-checks-metal-935
 
 # The release bars on the built layouts of both revisions and levels, where
 # any open item fails. Run after make signoff, on the same build.
 release:
-	scripts/run_steps.sh release-slice release-top release-eco-slice release-eco-top
+	scripts/run_steps.sh release-slice release-top release-eco-slice release-eco-top release-metal-top
 
 release-slice:
 	$(call signoff_grades,cre_slice,release,--release)
@@ -93,7 +104,10 @@ release-eco-slice:
 	$(call signoff_grades,cre_slice,eco-release,--release $(ECO_VARIANT))
 
 release-eco-top:
-	$(call signoff_grades,cre_top,eco-release,--release $(ECO_VARIANT))
+	$(call signoff_grades,cre_top,eco-release,--release $(ECO_TOP_VARIANT))
+
+release-metal-top:
+	$(call signoff_grades,cre_top,metal-release,--release $(METAL_VARIANT))
 
 # $(call signoff_grades,LEVEL,RUN,OPTIONS): the runs of both grades of one
 # level side by side, into build/signoff/LEVEL-RUN and LEVEL_935-RUN, each
@@ -143,12 +157,13 @@ targets-935:
 # The ECO revision: the patch on a copy of the sources, the layout ECO on the
 # routed base databases, and the same checks
 ECO_VARIANT = -D variant=eco -D work=build/eco
+ECO_TOP_VARIANT = $(ECO_VARIANT) -D slice_run=eco
 
 signoff-eco-slice: eco-slice eco-slice-views
 	$(call signoff_grades,cre_slice,eco,$(ECO_VARIANT))
 
 signoff-eco-top: eco-top
-	$(call signoff_grades,cre_top,eco,$(ECO_VARIANT))
+	$(call signoff_grades,cre_top,eco,$(ECO_TOP_VARIANT))
 
 own-checks-eco:
 	scripts/run_steps.sh eco-slice-layout-equiv eco-top-layout-equiv eco-scan-shift xcheck-eco \
@@ -195,9 +210,48 @@ targets-eco-935:
 	  TARGETS_REPORTS="--slice-report build/signoff/cre_slice_935-eco/report.json \
 	  --top-report build/signoff/cre_top_935-eco/report.json"
 
-# Hand-off views of both revisions and levels: GDS, DEF, LEF, Liberty per
+# The metal revision: the top's metal fix on the ECO revision's routed top,
+# with the ECO revision's slices, and the same checks. Scan shift, the
+# four-state simulation and the cell counts do not depend on the clock and
+# run once.
+METAL_VARIANT = -D variant=metal -D work=build/metal -D slice_run=eco
+
+.PHONY: signoff-metal-top own-checks-metal own-checks-metal-935 flat-timing-metal flat-clock-metal targets-metal
+.PHONY: flat-timing-metal-935 flat-clock-metal-935
+signoff-metal-top: metal-top
+	$(call signoff_grades,cre_top,metal,$(METAL_VARIANT))
+
+own-checks-metal:
+	scripts/run_steps.sh metal-top-layout-equiv metal-scan-shift xcheck-metal bench-compare-metal-signoff \
+	  flat-timing-metal flat-clock-metal targets-metal
+
+own-checks-metal-935:
+	scripts/run_steps.sh flat-timing-metal-935 flat-clock-metal-935
+
+METAL_FLAT = FLAT_WORK=build/metal/flat FLAT_TOP_RUN=build/signoff/cre_top-metal FLAT_SLICE_RUN=build/signoff/cre_slice-eco
+METAL_FLAT_935 = FLAT_WORK=build/metal/flat_935 FLAT_CLK_PERIOD=$(GRADE_935_PERIOD) \
+  FLAT_TOP_RUN=build/signoff/cre_top_935-metal FLAT_SLICE_RUN=build/signoff/cre_slice_935-eco
+
+flat-timing-metal:
+	$(MAKE) --no-print-directory flat-timing $(METAL_FLAT)
+
+flat-clock-metal:
+	$(MAKE) --no-print-directory flat-clock $(METAL_FLAT)
+
+flat-timing-metal-935:
+	$(MAKE) --no-print-directory flat-timing $(METAL_FLAT_935)
+
+flat-clock-metal-935:
+	$(MAKE) --no-print-directory flat-clock $(METAL_FLAT_935)
+
+targets-metal:
+	$(MAKE) --no-print-directory targets $(ECO_TARGETS) TARGETS_TOP_DEF=build/metal/cre_top/final.def \
+	  TARGETS_REPORTS="--slice-report build/signoff/cre_slice-eco/report.json \
+	  --top-report build/signoff/cre_top-metal/report.json"
+
+# Hand-off views of every revision and level: GDS, DEF, LEF, Liberty per
 # corner, netlist, SPEF, and the function SDC of each speed grade with the
-# shift SDC
+# shift SDC. The metal revision's slices are the ECO revision's files.
 HANDOFF := build/handoff
 ECO_TOP_VIEWS := $(ECO_LAYOUT_TOP)/views
 ECO_TOP_VIEW_FILES := $(ECO_TOP_VIEWS)/cre_top.lef $(ECO_TOP_VIEWS)/cre_top_slow.lib \
@@ -213,9 +267,11 @@ $(ECO_TOP_VIEW_FILES) &: $(ECO_LAYOUT_TOP_RESULTS)/6_final.def flow/scripts/top_
 .PHONY: eco-top-views
 eco-top-views: $(ECO_TOP_VIEW_FILES)
 
-views: slice-final slice-views top-final top-gds top-views eco-slice eco-slice-views eco-top eco-top-views
+views: slice-final slice-views top-final top-gds top-views eco-slice eco-slice-views eco-top eco-top-views \
+  metal-top metal-top-views
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/base/cre_slice $(HANDOFF)/base/cre_top $(HANDOFF)/eco/cre_slice $(HANDOFF)/eco/cre_top
+	mkdir -p $(HANDOFF)/base/cre_slice $(HANDOFF)/base/cre_top $(HANDOFF)/eco/cre_slice $(HANDOFF)/eco/cre_top \
+	  $(HANDOFF)/metal/cre_slice $(HANDOFF)/metal/cre_top
 	cp $(SLICE_WORK)/final.gds $(SLICE_WORK)/final.def $(SLICE_RESULTS)/6_final.v \
 	  $(SLICE_RESULTS)/6_final.spef $(filter %.lef %.lib,$(SLICE_VIEW_FILES)) $(HANDOFF)/base/cre_slice/
 	cp $(TOP_WORK)/final.gds $(TOP_WORK)/final.def $(TOP_RESULTS)/6_final.v \
@@ -224,7 +280,10 @@ views: slice-final slice-views top-final top-gds top-views eco-slice eco-slice-v
 	  $(ECO_LAYOUT_SLICE)/final.spef $(ECO_SLICE_VIEW_FILES) $(HANDOFF)/eco/cre_slice/
 	cp $(ECO_LAYOUT_TOP)/final.gds $(ECO_LAYOUT_TOP)/final.def $(ECO_LAYOUT_TOP)/final.v \
 	  $(ECO_LAYOUT_TOP)/final.spef $(ECO_TOP_VIEW_FILES) $(HANDOFF)/eco/cre_top/
-	for revision in base eco; do for level in cre_slice cre_top; do \
+	cp $(HANDOFF)/eco/cre_slice/* $(HANDOFF)/metal/cre_slice/
+	cp $(METAL_LAYOUT_TOP)/final.gds $(METAL_LAYOUT_TOP)/final.def $(METAL_LAYOUT_TOP)/final.v \
+	  $(METAL_LAYOUT_TOP)/final.spef $(METAL_TOP_VIEW_FILES) $(HANDOFF)/metal/cre_top/
+	for revision in base eco metal; do for level in cre_slice cre_top; do \
 	  cp constraints/$$level/shift.sdc $(HANDOFF)/$$revision/$$level/; \
 	  for grade in 850:$(GRADE_850_PERIOD) 935:$(GRADE_935_PERIOD); do \
 	    { echo "# $$level, mode func, $${grade%%:*} MHz speed grade: clk at $${grade##*:} ps"; \
@@ -236,3 +295,10 @@ views: slice-final slice-views top-final top-gds top-views eco-slice eco-slice-v
 
 clean:
 	rm -rf build/*
+
+# The metal revision's bench results against the ECO revision's, from the
+# whole sign-off runs of the top
+.PHONY: bench-compare-metal-signoff
+bench-compare-metal-signoff:
+	$(MAKE) --no-print-directory bench-compare-metal METAL_COMPARE_ECO=build/signoff/cre_top-eco/bench \
+	  METAL_COMPARE_RUNS=build/signoff/cre_top-metal/bench

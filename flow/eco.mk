@@ -4,7 +4,7 @@
 
 ECO_WORK := build/eco
 ECO_SRC := $(ECO_WORK)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/cre_eco.patch
 ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/cells/*.sv))
 ECO_DESIGNS := design.json designs/cre_slice.json design_935.json designs/cre_slice_935.json
 ECO_SRC_FILES := $(addprefix $(ECO_SRC)/,$(ECO_COPIED) $(ECO_DESIGNS))
@@ -107,5 +107,5 @@ function-eco: $(ECO_SRC_FILES)
 	done
 	$(SIGNOFF) run signoff/cre_slice.toml -D variant=eco -D work=$(ECO_WORK) --only $(ECO_FUNCTION_CHECKS) \
 	  -j $(SIGNOFF_CORES) --out build/signoff/function-eco-slice
-	$(SIGNOFF) run signoff/cre_top.toml -D variant=eco -D work=$(ECO_WORK) --only $(ECO_FUNCTION_CHECKS) \
+	$(SIGNOFF) run signoff/cre_top.toml -D variant=eco -D work=$(ECO_WORK) -D slice_run=eco --only $(ECO_FUNCTION_CHECKS) \
 	  -j $(SIGNOFF_CORES) --out build/signoff/function-eco-top

@@ -14,3 +14,8 @@ reason = "REVISION is 1 in the ECO revision: the read data register of bit 16 (u
 [[goal]]
 figure = "bench_bin_rate_raw_pct"
 min = 100.0
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response of this revision is OKAY, as the interface specifies"

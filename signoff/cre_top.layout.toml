@@ -12,8 +12,9 @@ name = "cre_slice"
 lef = "$work/cre_slice/views/cre_slice.lef"
 gds = "$work/cre_slice/final.gds"
 lib = { slow = "$work/cre_slice/views/cre_slice_slow.lib", typical = "$work/cre_slice/views/cre_slice_typ.lib", fast = "$work/cre_slice/views/cre_slice_fast.lib" }
-# The slice's own run in the same grade and revision, which the top counts
-report = "build/signoff/cre_slice$grade-$variant/report.json"
+# The slice's own run in the same grade, of the revision whose slices the
+# top holds
+report = "build/signoff/cre_slice$grade-$slice_run/report.json"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -47,11 +48,6 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
-
-[[allow]]
-what = "constant_output"
-names = ["s_axil_bresp", "s_axil_rresp"]
-reason = "every AXI4-Lite response is OKAY, as the interface specifies"
 
 [[allow]]
 what = "unread_input"

@@ -46,7 +46,8 @@ def read_def(path):
             design["components"][name] = (master, int(x), int(y), orient)
     for text in statements(lines, "PINS"):
         name = text.split()[1]
-        design["pins"][name] = text
+        # Shapes and places only: a port may change its net in a fix
+        design["pins"][name] = re.sub(r"\+ NET \S+ ", "", text)
     for text in statements(lines, "NETS"):
         name = text.split()[1]
         head, _, routing = text.partition("+ ROUTED")

@@ -21,6 +21,14 @@ SCAN_PINS = {"SI", "SE"}
 # Nets tried in pairs for a mend gate of three inputs
 PAIR_LIMIT = 3000
 
+# Mend gates of a metal fix, in spare cell kinds
+METAL_MENDS = {"OR2x2_ASAP7_75t_R": "NOR2xp33_ASAP7_75t_R", "AND2x2_ASAP7_75t_R": "NAND2xp5_ASAP7_75t_R",
+               "AO21x1_ASAP7_75t_R": "AOI22xp5_ASAP7_75t_R", "OA21x2_ASAP7_75t_R": "OAI22xp5_ASAP7_75t_R"}
+# The tie nets of the spare cell's own cluster, which the mapping resolves
+METAL_TIE_HIGH = "@tie_high"
+METAL_TIE_LOW = "@tie_low"
+METAL_INVERTER = "INVx1_ASAP7_75t_R"
+
 # Buffers of the kit, hold buffers among them
 BUFFERS = ("BUF", "HB")
 
@@ -173,6 +181,34 @@ class Design:
                     raise ValueError("%s: unparsed line %r" % (path, line))
 
 
+def drop_idle_spares(design):
+    """Spare cells that no fix uses yet are no part of the logic."""
+    idle = set()
+    for inst, data in design.insts.items():
+        if not inst.startswith("spare_") or data["master"].startswith("TIE"):
+            continue
+        if data["master"].startswith("SDF"):
+            driver = design.drivers.get(data["pins"].get("D"))
+            if driver and driver[0] != "port" and design.insts[driver[0]]["master"].startswith("TIE") \
+                    and driver[0].startswith("spare_"):
+                idle.add(inst)
+        elif not data["outputs"]:
+            idle.add(inst)
+    for inst, data in design.insts.items():
+        if inst.startswith("spare_") and data["master"].startswith("TIE"):
+            nets = [data["pins"][pin] for pin in data["outputs"]]
+            if all(load[0] in idle for net in nets for load in design.loads.get(net, [])):
+                idle.add(inst)
+    for inst in idle:
+        data = design.insts.pop(inst)
+        for pin, net in data["pins"].items():
+            if pin in data["outputs"]:
+                design.drivers.pop(net, None)
+            else:
+                design.loads[net] = [load for load in design.loads[net] if load[0] != inst]
+    return len(idle)
+
+
 def variable_value(name):
     """The same random bits for a shared variable in both designs."""
     seed = int.from_bytes(hashlib.sha256(name.encode()).digest()[:8], "little")
@@ -280,6 +316,16 @@ def is_register(master, sequential):
     return master in sequential and (master.startswith("DFF") or master.startswith("SDF"))
 
 
+def sourced(design, net, signatures):
+    """A net driven by a register, a pin, a macro or a tie cell. A metal fix
+    takes only such nets from the database, so that its spare cells load no
+    gate, buffer or inverter of the base logic over a long wire."""
+    driver = design.drivers.get(net)
+    if driver is None or driver[0] == "port" or not signatures.is_logic(driver[0]):
+        return True
+    return design.insts[driver[0]]["master"].startswith("TIE")
+
+
 # Choice among the database's nets of one signature
 
 def net_rank(design, net, signatures):
@@ -312,11 +358,16 @@ def main():
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--keep-cells", action="store_true",
                         help="change no connection of an existing cell but at the changed points")
+    parser.add_argument("--metal", action="store_true",
+                        help="new logic only from the patched netlist's cells, for spare cells: no mend gates, "
+                             "no cell remapped in place, no join gates")
     args = parser.parse_args()
 
     functions, sequential = liberty_cells(args.liberty)
     base = Design(args.base)
     patched = Design(args.patched)
+    idle_spares = drop_idle_spares(base) + drop_idle_spares(patched)
+    print("eco_diff: %d idle spare cells left out" % idle_spares)
     base_signatures = Signatures(base, functions, sequential)
     patched_signatures = Signatures(patched, functions, sequential)
 
@@ -569,10 +620,10 @@ def main():
         inst = key.split("/")[0]
         if inst in patched.insts and inst not in base.insts:
             continue
-        if not args.keep_cells and len(cone_cells(patched_points[key])) <= 2:
+        if not args.keep_cells and not args.metal and len(cone_cells(patched_points[key])) <= 2:
             continue
         choice = None
-        for branch in cone_branches(key, 0 if args.keep_cells else 6):
+        for branch in cone_branches(key, 0 if args.keep_cells or args.metal else 6):
             if branch[0] == "port":
                 continue
             old_net = branch_net(branch)
@@ -595,6 +646,8 @@ def main():
                         continue
                     candidates.append((0, None, net, value))
             for gate, apply in operands:
+                if args.metal and gate == "XOR2x2_ASAP7_75t_R":
+                    continue
                 if gate == "OR2x2_ASAP7_75t_R":
                     ones, zeros = required & (MASK ^ old) & sensitive, (MASK ^ required) & sensitive
                     if (MASK ^ required) & old & sensitive:
@@ -612,7 +665,7 @@ def main():
                     if (value & ones) == ones and not value & zeros:
                         candidates.append((1, gate, net, apply(old, value)))
                         break
-            if args.keep_cells and not candidates:
+            if (args.keep_cells or args.metal) and not candidates:
                 candidates = pair_candidates(old, required, sensitive)
             if candidates and base_signatures.is_logic(branch[0]):
                 # An operand behind the pin would close a loop.
@@ -645,7 +698,23 @@ def main():
                 net = "%s and %s" % net
             else:
                 pins = {"A": old_net, "B": net, "Y": source}
-            fix_cells[cell] = (gate, [item for name in sorted(pins) for item in (name, pins[name])])
+            if args.metal:
+                # Spare kinds only: an OR is a NOR and an inverter, an AND a
+                # NAND and an inverter, an AND-OR an AOI22 with one input
+                # tied high and an inverter, an OR-AND an OAI22 with one
+                # input tied low and an inverter
+                inverted = "%smend_net_%d_n" % (args.prefix, number)
+                first = METAL_MENDS[gate]
+                if "A1" in pins:
+                    tie = METAL_TIE_HIGH if gate.startswith("AO21") else METAL_TIE_LOW
+                    connections = ["A1", pins["A1"], "A2", pins["A2"], "B1", old_net, "B2", tie, "Y", inverted]
+                else:
+                    connections = ["A", old_net, "B", net, "Y", inverted]
+                fix_cells[cell + "_n"] = (first, connections)
+                fix_cells[cell] = (METAL_INVERTER, ["A", inverted, "Y", source])
+                base_signatures.values[inverted] = MASK ^ value
+            else:
+                fix_cells[cell] = (gate, [item for name in sorted(pins) for item in (name, pins[name])])
             base.insts[cell] = {"master": gate, "pins": pins, "outputs": {"Y"}}
             for name, pin_net in pins.items():
                 if name != "Y":
@@ -675,6 +744,8 @@ def main():
                 errors.append("point %s differs after the mends" % key)
     by_value = defaultdict(list)
     for net in list(base.drivers) + [n for n in base.loads if n not in base.drivers]:
+        if args.metal and not sourced(base, net, base_signatures):
+            continue
         by_value[base_signatures.value(net)].append(net)
     best = {value: min(nets, key=lambda net: net_rank(base, net, base_signatures)) for value, nets in by_value.items()}
 
@@ -733,7 +804,7 @@ def main():
             net = base.ports[pin][1]
         else:
             net = base.insts[inst]["pins"][pin]
-        while not args.keep_cells:
+        while args.metal or not args.keep_cells:
             driver = base.drivers.get(net)
             if driver is None or driver[0] == "port" or len(base.loads.get(net, [])) != 1:
                 return inst, pin, net
@@ -756,7 +827,7 @@ def main():
         target = mapped(patched_points[key])
         sink_inst, sink_pin, sink_net = sink_of(inst, pin)
         targets.append((key, target, sink_inst, sink_pin, sink_net))
-        if args.keep_cells or target[0] != "new" or target[1] in hosts:
+        if args.keep_cells or args.metal or target[0] != "new" or target[1] in hosts:
             continue
         driver = base.drivers.get(sink_net)
         if driver is None or driver[0] == "port" or driver[0] in hosted:
@@ -802,7 +873,7 @@ def main():
         if target[0] == "new" and target[1] in hosts and hosts[target[1]][1] == sink_net:
             continue
         source = net_name(patched_points[key])
-        if args.keep_cells and len(base.loads.get(sink_net, [])) < 2:
+        if args.keep_cells and not args.metal and len(base.loads.get(sink_net, [])) < 2:
             # The old net's driver would be left idle and removed, so the
             # copied cone joins the old net in a gate that keeps it loaded.
             old = base_signatures.value(sink_net)

@@ -6,19 +6,22 @@ The plan of antakya-cre was reviewed against the requirements before design
 work started. The review worked concrete cases through the plan (bin
 sequences through the state loop, reset and clock edges, log traffic, area,
 pin and timing budgets) and kept only the faults that a case could show. The
-first twelve rows below come from that review. The last five were found
-afterwards by reading the plan again, and nothing was run to find them. The
-last five are the cases of the release 1.1 change to the slice pins and the
+first twelve rows below come from that review. The next five were found
+afterwards by reading the plan again, and nothing was run to find them. Five
+more are the cases of the release 1.1 change to the slice pins and the
 statistics readout, found by reading the change against the release 1.0
-global routes.
+global routes. The review of the 935 MHz speed grade gave the next six rows,
+and the review of the spare cells and the metal revision of release 1.4 the
+last four.
 
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the testbench run (``test=NAME``)
 or flow run that covers it. A serious case gives a wrong result, a hang or a
-missed target; the speed grade's review rated two findings medium, a target
-that the plan must provide for. The last column names the run that checks the case and does
-not say that the run has passed. Section names are those of the
-*antakya-cre block specification*.
+missed target. A medium case is a target that the plan must provide for, and
+three findings were rated so, two of the speed grade and one of the spare
+cells. The last column names the run that checks the case and does not say
+that the run has passed. Section names are those of the *antakya-cre block
+specification*.
 
 .. list-table::
    :header-rows: 1
@@ -274,3 +277,51 @@ not say that the run has passed. Section names are those of the
      - minor
      - Each grade has its own design description (section "Speed grades").
      - sign-off power of both grades, and ``make designs-check`` in CI
+   * - A slice's spare cells cannot serve a fix of a few dozen gates. The
+       room under its utilization ceiling is (53.5 - 53.34)% of the
+       7,071.5 um2 core, about 11 um2. A cluster of two ``SDFHx1``, one
+       each of NAND2, NOR2, INV, AOI22, OAI22 and BUFx2 and a tie pair is
+       1.225 um2, so seven to nine clusters fit, 42 to 54 gates and 14 to 18
+       flops in all. With two clusters along each bank edge and one or two by
+       the queue and the log control, a fix site reaches 6 to 20 gates, and a
+       per-lane change of two gates in 16 lanes cannot be made in metal.
+     - medium
+     - The slice's seven clusters are sized from that room, and the
+       specification states that a slice site serves about six gates and two
+       flops, or about 20 gates with its neighbours. A per-lane change, or one
+       of the ECO revision's size, is a placement ECO. A fix of a few dozen
+       gates is planned at the top, beside the register slave (section "Spare
+       cells").
+     - the spare inventory by region and the utilization check at placement
+       (``make slice-check``), in both grades
+   * - The plan stacked the log RAM above the bank column. The column's two
+       33.6 um bank pairs and the 42 um RAM need about 109 um, and 115 um
+       with their halos, against a 106.38 um core, and the RAM's pins lie on
+       one vertical edge, so it cannot be turned to fit.
+     - minor
+     - The log RAM stands in the north-east corner with its pins facing west,
+       as the specification and the built floorplan already had it, and the
+       slice's log-control cluster faces those pins (sections "Slice macros"
+       and "Spare cells").
+     - the slice floorplan check of macro places and orientation
+       (``make slice-check``)
+   * - Spare flops placed before global placement are taken by the scan
+       stitch as scan cells. Left in the chains against the plan, their tied
+       ``SI`` and ``SE`` nets get a second driver. Left out, a fix must cut a
+       chain link and move ``SE`` off its tie in metal, and the hold of the
+       new shift link could then be repaired only with spare buffers.
+     - minor
+     - Spare flops are stitched into the chains in the base like every other
+       flop, with ``SE`` on ``scan_en`` and only ``D`` tied, so a fix rewires
+       ``D`` and the functional loads and no chain (section "Spare cells").
+     - the scan shift simulation through every chain in all three revisions
+       (``make scan-shift``, ``make eco-scan-shift`` and
+       ``make metal-scan-shift``)
+   * - The west clusters of the top held only ``clk_lite`` flops. The
+       register slave also has ``clk`` registers (the write strobes into the
+       ``clk`` logic) and reads the counters from ``clk`` logic, so a fix
+       there would find no ``clk`` flop beside it.
+     - minor
+     - Each of the six clusters by the register slave holds two ``clk_lite``
+       flops and one ``clk`` flop (section "Spare cells").
+     - the spare inventory by region and clock in the top's floorplan check

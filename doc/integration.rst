@@ -108,13 +108,47 @@ AXI4-Lite           ``s_axil_*``   west   the ``lite_clk`` pin        1,180
 Revisions
 =========
 
-Two revisions are delivered, with the same pins, the same outline, the same
-registers and the same results. The ECO revision forwards the in-flight
-write-back of the state loop to a bin that reuses the context two places back,
-so it never stalls. Software tells them apart by ``PARAMS.REVISION`` (0 and 1).
-The integrator sees no other difference at the pins. The rates on the
-sustained workload of the top testbench, with every beat carrying a
-context-coded bin, the input never empty and the outputs never held:
+Three revisions are delivered, with the same pins, the same outline, the
+same registers and the same results. Software tells them apart by
+``PARAMS.REVISION``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 46 16 16
+
+   * - Revision
+     - ``PARAMS.REVISION``
+     - What it is
+     - Sign-off variant
+     - Build folder
+   * - base
+     - 0
+     - the frozen RTL
+     - ``base``
+     - ``build/``
+   * - ECO
+     - 1
+     - the forward of the state loop, a placement ECO on the routed base of
+       at most 200 added and 400 moved cells per slice
+     - ``eco``
+     - ``build/eco/``
+   * - metal
+     - 2
+     - the ECO revision with error responses from the register slave, made
+       in the metal and via layers on the ECO revision's layouts, with the
+       ECO revision's slices
+     - ``metal`` (top only)
+     - ``build/metal/``
+
+The ECO revision forwards the in-flight write-back of the state loop to a
+bin that reuses the context two places back, so it never stalls. The metal
+revision answers an AXI4-Lite access to an unmapped address, and a write
+whose ``wstrb`` is not 0xF, with SLVERR, where the other two answer OKAY
+(*antakya-cre interface*, section "Responses"). The integrator sees no other
+difference at the pins. The table below gives the rates on the sustained
+workload of the top testbench, with every beat carrying a context-coded bin,
+the input never empty and the outputs never held. The metal revision keeps
+the ECO revision's slices.
 
 ======================================  =================  =================
 figure                                  base revision      ECO revision
@@ -125,16 +159,19 @@ reuse in about every third bin
 ``STALLS[k]`` on that phase             347 to 400         0
 ======================================  =================  =================
 
-Both are built from the same frozen RTL. The ECO revision is a patch applied
-to a copy of the sources and a layout ECO on the routed base databases, so the
-base revision can always be rebuilt. Each has its own hand-off views.
+All three are built from the same frozen RTL. The ECO revision is a patch
+applied to a copy of the sources and a layout ECO on the routed base
+databases. The metal revision is a second patch, applied after the first,
+and a change in the metal and via layers of the ECO revision's routed top.
+The base revision can therefore always be rebuilt, and each revision has its
+own hand-off views.
 
 Floorplan and power
 ===================
 
 The die is derived from the slice outline, the 12 um channels and the top's
 bands, as given in *antakya-cre block specification*, section "Floorplan".
-It is 245.9 x 261.1 um (64,200 um2) and fixed in both revisions. Pins are
+It is 245.9 x 261.1 um (64,200 um2) and fixed in every revision. Pins are
 placed by interface:
 
 =====  =============================================================
@@ -154,8 +191,9 @@ the drop of the chip's grid up to the pins comes on top of it. The chip's grid
 must therefore keep its own drop to the pins within what the chip's budget
 leaves after these 3%.
 
-The sign-off runs of the base revision give, at SS on the sustained workload
-of the top testbench, at each grade's own clock:
+The release 1.3 sign-off runs of the base revision, which had no spare
+cells, give at SS on the sustained workload of the top testbench, at each
+grade's own clock:
 
 =====================  ==============================  ==============================
 figure                 ``cre_slice``, 850 / 935 MHz    ``cre_top``, 850 / 935 MHz
@@ -174,6 +212,12 @@ the SRAMs' Liberty is typical only, so the power, the drop and every timing
 path through an SRAM are estimates. The 30 SRAMs draw 55.2 mW (60.7 mW at 935 MHz) at that corner
 by that count, about 88 mA (96 mA) at 0.63 V.
 
+The power report of the sign-off run lists every fill and decap cell, RVT,
+LVT and SLVT alike, at 0 mW, because the kit's Liberty has no model of these
+cells. Their leakage is in none of the figures above. The spare cells are
+ordinary cells of the kit's Liberty, so each grade's power counts their
+leakage and clock pin load.
+
 Test
 ====
 
@@ -191,7 +235,8 @@ mode       clock                                   ``scan_en``  ``test_mode``
 ``shift``  ``clk_scan`` at 100 MHz on ``clk``      1            1
 =========  ======================================  ===========  =============
 
-With ``test_mode`` at 1 the divider is forced on, so every flop shifts on
+The spare flops are in the chains like every other flop. With
+``test_mode`` at 1 the divider is forced on, so every flop shifts on
 ``clk``. In mission mode the chip ties ``scan_en`` and ``test_mode`` to 0.
 The block is timed in these two modes only.
 
@@ -199,9 +244,10 @@ Hand-off views
 ==============
 
 ``make views`` builds the hand-off views from a checkout of the project with
-the installed tools. Both revisions are handed over: the base revision and
-the ECO revision, which removes the stall of the state loop.
-``PARAMS.REVISION`` reads 0 and 1 on them.
+the installed tools. All three revisions are handed over: the base revision,
+the ECO revision, which removes the stall of the state loop, and the metal
+revision, which adds the register slave's error responses and keeps the ECO
+revision's slices. ``PARAMS.REVISION`` reads 0, 1 and 2 on them.
 
 ===========  ==================================================================
 view         content
@@ -221,6 +267,130 @@ SDC          the constraints of ``cre_top`` in mode ``func`` for each grade
 The SRAMs' Liberty is typical only. Their arcs in the SS and FF views are
 derated by 10% and are estimates.
 
+Spare cells
+===========
+
+Both levels carry spare cells in their base layers, so that a late fix can
+be made in the metal and via layers alone. A cluster holds a tie pair, one
+each of ``NAND2xp5``, ``NOR2xp33``, ``INVx1``, ``AOI22xp5``, ``OAI22xp5`` and
+``BUFx2``, and two ``SDFHx1`` scan flops, all RVT, and takes 1.225 um2. The
+clusters by the register slave hold two of each gate and three flops and
+take 2.0 um2. Every gate input and flop ``D`` is tied to the cluster's own
+tie cells, and no functional output is connected. The flops are clocked from
+the nearest leaf of their region's clock and are in the scan chains. The
+cells are named ``spare_<region>_...`` and are in the hand-off netlists and
+GDS like any other cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 9 25 12 12
+
+   * - Level
+     - Region
+     - Clusters
+     - Names
+     - Gates
+     - Flops
+   * - ``cre_slice``
+     - state loop, beside the pin face of each state bank, two west and two
+       east of the bank column
+     - 4
+     - ``spare_state_w0``, ``spare_state_w1``, ``spare_state_e0``,
+       ``spare_state_e1``
+     - 24
+     - 8 on ``clk``
+   * - ``cre_slice``
+     - log control, facing the log RAM's pins
+     - 1
+     - ``spare_log``
+     - 6
+     - 2 on ``clk``
+   * - ``cre_slice``
+     - bin queue, by the bin pins on the south edge
+     - 1
+     - ``spare_bins``
+     - 6
+     - 2 on ``clk``
+   * - ``cre_slice``
+     - tile control, by the tile pins on the south edge
+     - 1
+     - ``spare_tiles``
+     - 6
+     - 2 on ``clk``
+   * - ``cre_slice``, in all
+     - 8.6 um2 in each of the six slices
+     - 7
+     -
+     - 42
+     - 14 on ``clk``
+   * - ``cre_top``
+     - register slave, east of the AXI4-Lite pins in the south-west corner
+     - 6
+     - ``spare_west_0_0`` to ``spare_west_2_1``
+     - 72
+     - 12 on ``clk_lite``, 6 on ``clk``
+   * - ``cre_top``
+     - south band, by the dispatcher and the init engine
+     - 7
+     - ``spare_south_0`` to ``spare_south_6``
+     - 42
+     - 14 on ``clk``
+   * - ``cre_top``
+     - north band, by the reduction and the log merge
+     - 7
+     - ``spare_north_0`` to ``spare_north_6``
+     - 42
+     - 14 on ``clk``
+   * - ``cre_top``, in all
+     - about 29 um2
+     - 20
+     -
+     - 156
+     - 12 on ``clk_lite``, 34 on ``clk``
+
+A fix of a few dozen gates and two or three flops at the register slave is
+planned to find its spares within about 20 um of the logic that it changes.
+The limits of a fix in a slice are under *Known limits*.
+
+Making a metal fix
+==================
+
+A metal fix is made as the metal revision was:
+
+1. The RTL change, with the testbench's expectations, is written as a patch
+   in ``eco/`` that applies after the ECO revision's patch.
+2. The patched RTL is synthesized.
+3. The mapping script works on the ECO revision's routed top. It maps the
+   change onto spare cells in reach, with a spare buffer or inverter in
+   place of a repeater, rewires the nets and routes only the changed nets
+   again. No cell is added, removed, resized or moved.
+4. The variant ``metal`` of ``cre_top`` and ``cre_top_935`` is signed off,
+   with equivalence against the synthesized patched RTL, and the project's
+   own checks run on it (scan shift, four-state simulation, and flat timing
+   and flat clock in both grades).
+
+The run record lists the spare cells used, the nets routed again and the
+metal and via layers whose shapes changed, which is the number of masks
+that the fix needs. If the spares in reach cannot hold a change, its logic
+is rewritten to share cells. A change that still does not fit, such as a
+per-lane change in a slice, needs a placement ECO and new base layers.
+
+Analyses not run
+================
+
+Three analyses were not run on any level, revision or grade:
+
+* Crosstalk. The extraction keeps coupling capacitance above 0.1 fF, and
+  static timing counts it in the load of each net, but no delay change from
+  switching neighbours and no glitch is computed. The 35 ps setup and 8 ps
+  hold uncertainty and the 5% derates are the only margin for it.
+* Electromigration. The kit's LEF files give no current density limits for
+  any layer or via, so there is nothing to check against, and nothing stands
+  in for the check.
+* Dynamic voltage drop. Only the static drop is checked, at SS with the
+  average power of the sustained workload, against 1.0% in a slice and 2.0%
+  at the top. No analysis credits the decap cells in the fill.
+
 Known limits
 ============
 
@@ -239,3 +409,6 @@ Known limits
   which waits until every earlier tile has sent its totals.
 * Tile and picture totals saturate at 2^32 - 1 and set the result's overflow
   flag and ``STATUS.overflow``.
+* A metal fix in a slice can use about six gates and two flops at one site,
+  or about 20 gates with the neighbouring clusters. A larger change in a
+  slice needs a placement ECO and new base layers.

@@ -45,14 +45,14 @@ port                        dir    width   meaning
 ``s_axil_wstrb``            in     4
 ``s_axil_wvalid``           in     1
 ``s_axil_wready``           out    1
-``s_axil_bresp``            out    2       always OKAY (0)
+``s_axil_bresp``            out    2       OKAY (0) or SLVERR (2), see *Responses*
 ``s_axil_bvalid``           out    1
 ``s_axil_bready``           in     1
 ``s_axil_araddr``           in     12      byte address
 ``s_axil_arvalid``          in     1
 ``s_axil_arready``          out    1
 ``s_axil_rdata``            out    32
-``s_axil_rresp``            out    2       always OKAY (0)
+``s_axil_rresp``            out    2       OKAY (0) or SLVERR (2), see *Responses*
 ``s_axil_rvalid``           out    1
 ``s_axil_rready``           in     1
 ``scan_en``                 in     1       shift enable, 0 in function
@@ -125,7 +125,7 @@ code        counter     width   counts
 1           ``SPAN``    32      cycles from first to last retirement, per tile,
                                 summed
 2           ``STALLS``  32      cycles held by the stall rule, 0 in the ECO
-                                revision
+                                and metal revisions
 3           ``HOLDS``   32      cycles held by a full log
 4           ``TILES``   16      tiles whose totals were sent, in bits 15:0 with
                                 bits 31:16 at 0
@@ -139,16 +139,18 @@ Registers
 =========
 
 The registers sit behind the AXI4-Lite slave in ``clk_lite``. Addresses are
-byte addresses. Every access has response OKAY. A read of an unmapped address
-returns 0 and a write to one is ignored. A write takes effect only when
-``wstrb`` is 0xF. Read-only fields ignore writes.
+byte addresses, and bits 1:0 of an address are ignored. A read of an unmapped
+address returns 0 and a write to one is ignored. A write takes effect only
+when ``wstrb`` is 0xF. Read-only fields ignore writes. The base and ECO
+revisions answer every access with OKAY, and the metal revision answers some
+with SLVERR (see *Responses* below).
 
 =========  ================  ====  ==================================================
 address    name              type  content
 =========  ================  ====  ==================================================
 0x000      ``ID``            RO    0x4352_4531
 0x004      ``PARAMS``        RO    ``NCAND`` in 7:0, ``NSLICE`` in 15:8,
-                                   ``REVISION`` in 23:16 (0 base, 1 ECO)
+                                   ``REVISION`` in 23:16 (0 base, 1 ECO, 2 metal)
 0x010      ``CAND_SET``      RW    shadow candidate set, see below
 0x014      ``CAND_ACTIVE``   RO    the set in use, same layout
 0x018      ``STATUS``        RO    see below
@@ -219,33 +221,167 @@ cycle and ``BINS`` stood at 5,000 after edge E, a read of ``BINS[2]``
 accepted at edge E returns 5,002. Reads of one counter that follow each
 other differ by the events between the edges E + 2 of their acceptances.
 
+Responses
+---------
+
+The unmapped addresses are 0x008, 0x00C, 0x024 to 0x03C and 0x0B8 to 0xFFC.
+The response comes on ``s_axil_bresp`` with ``bvalid`` and on
+``s_axil_rresp`` with ``rvalid``, at the same edge in every revision. The
+data and effect of an access are the same in every revision, but for the
+value of ``PARAMS.REVISION``. A write is taken with ``wstrb`` 0xF unless its
+row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 12 12 12
+
+   * - Access
+     - Data or effect
+     - Base
+     - ECO
+     - Metal
+   * - read of ``ID``
+     - 0x4352_4531
+     - OKAY
+     - OKAY
+     - OKAY
+   * - read of ``PARAMS``
+     - ``NCAND``, ``NSLICE`` and ``REVISION`` (last row)
+     - OKAY
+     - OKAY
+     - OKAY
+   * - read of ``CAND_SET``
+     - the shadow set
+     - OKAY
+     - OKAY
+     - OKAY
+   * - write of ``CAND_SET``
+     - loads the shadow set and sets ``STATUS.pending``
+     - OKAY
+     - OKAY
+     - OKAY
+   * - read of ``CAND_ACTIVE``
+     - the set in use
+     - OKAY
+     - OKAY
+     - OKAY
+   * - read of ``STATUS``
+     - the status bits
+     - OKAY
+     - OKAY
+     - OKAY
+   * - read of ``CONTROL``
+     - 0
+     - OKAY
+     - OKAY
+     - OKAY
+   * - write of ``CONTROL``
+     - bit 0 clears the counters, bit 1 the sticky bits of ``STATUS``
+     - OKAY
+     - OKAY
+     - OKAY
+   * - read of ``PICTURES``
+     - picture results sent
+     - OKAY
+     - OKAY
+     - OKAY
+   * - read of ``BINS[k]``, ``SPAN[k]``, ``STALLS[k]``, ``HOLDS[k]``
+     - the counter of slice ``k``
+     - OKAY
+     - OKAY
+     - OKAY
+   * - read of ``TILES[k]``
+     - the counter of slice ``k`` in 15:0
+     - OKAY
+     - OKAY
+     - OKAY
+   * - write of a read-only register (``ID``, ``PARAMS``, ``CAND_ACTIVE``,
+       ``STATUS``, ``PICTURES``, the counters)
+     - ignored
+     - OKAY
+     - OKAY
+     - OKAY
+   * - read of an unmapped address
+     - 0
+     - OKAY
+     - OKAY
+     - SLVERR
+   * - write of an unmapped address
+     - ignored
+     - OKAY
+     - OKAY
+     - SLVERR
+   * - write with ``wstrb`` other than 0xF to a mapped address
+     - ignored
+     - OKAY
+     - OKAY
+     - SLVERR
+   * - write with ``wstrb`` other than 0xF to an unmapped address
+     - ignored
+     - OKAY
+     - OKAY
+     - SLVERR
+   * - ``PARAMS.REVISION`` (bits 23:16)
+     -
+     - 0
+     - 1
+     - 2
+
 Revisions
 =========
 
-Two revisions are delivered. They have the same ports and registers and
-give the same picture results and CTU rows, and their counters differ only
-in the stall cycles. The ECO revision forwards the write-back of the bin two
-places ahead into ``rdata_q`` and has no stall rule. ``PARAMS.REVISION``
-tells them apart.
+Three revisions are delivered. They have the same ports and registers and
+give the same picture results and CTU rows. Their counters differ only in the
+stall cycles, and their AXI4-Lite responses as *Responses* gives. The ECO
+revision forwards the write-back of the bin two places ahead into
+``rdata_q`` and has no stall rule. The metal revision is the ECO revision
+with the error responses of the register slave. ``PARAMS.REVISION`` tells
+them apart.
 
-=====================================  ===================================  ============================
-item                                   base revision                        ECO revision
-=====================================  ===================================  ============================
-``PARAMS.REVISION`` (bits 23:16)       0                                    1
-stall rule                             as the specification gives it        none
-context-coded bins retired per cycle   one, but for stalls and log holds    one, but for log holds
-``STALLS[k]``                          cycles held by the stall rule        0
-``SPAN[k]``                            includes the stall cycles            has no stall cycles
-results, CTU rows, ``BINS[k]``,        the same in both                     the same in both
-``HOLDS[k]``, ``TILES[k]``,
-``PICTURES``
-=====================================  ===================================  ============================
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Item
+     - Base revision
+     - ECO revision
+     - Metal revision
+   * - ``PARAMS.REVISION`` (bits 23:16)
+     - 0
+     - 1
+     - 2
+   * - stall rule
+     - as the specification gives it
+     - none
+     - none
+   * - context-coded bins retired per cycle
+     - one, but for stalls and log holds
+     - one, but for log holds
+     - one, but for log holds
+   * - ``STALLS[k]``
+     - cycles held by the stall rule
+     - 0
+     - 0
+   * - ``SPAN[k]``
+     - includes the stall cycles
+     - has no stall cycles
+     - has no stall cycles
+   * - AXI4-Lite responses
+     - OKAY to every access
+     - OKAY to every access
+     - SLVERR to an unmapped address and to a write with ``wstrb`` other
+       than 0xF, OKAY to the rest
+   * - results, CTU rows, ``BINS[k]``, ``HOLDS[k]``, ``TILES[k]``,
+       ``PICTURES``
+     - the same in all three
+     - the same in all three
+     - the same in all three
 
 ``SPAN`` counts, for each tile, the cycles from the first retirement of a
 context-coded bin to the last, both included. In a tile whose beats all
 carry a context-coded bin, whose input never runs empty and whose outputs
 are never held, ``SPAN`` is ``BINS + STALLS`` in the base revision and
-``BINS`` in the ECO revision.
+``BINS`` in the ECO and metal revisions.
 
 Where requests meet
 ===================

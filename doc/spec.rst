@@ -423,9 +423,10 @@ requirements' clock, and 935 MHz. Both grades are the same RTL, netlist and
 layout for each level and revision; each built layout is signed off twice,
 by ``signoff/cre_slice.toml`` and ``signoff/cre_top.toml`` at 850 MHz and by
 ``signoff/cre_slice_935.toml`` and ``signoff/cre_top_935.toml`` at 935 MHz,
-each in the variants ``base`` and ``eco``. The 935 MHz limits are those of
-850 MHz with the periods changed and the SRAM power figures scaled with the
-clock (2.2 mW per register file, 1.32 mW per log RAM).
+each in the variants ``base`` and ``eco``, and the top also in ``metal``.
+The 935 MHz limits are those of 850 MHz with the periods changed and the
+SRAM power figures scaled with the clock (2.2 mW per register file, 1.32 mW
+per log RAM).
 
 One set of constraint files serves both grades. The function constraints take
 the ``clk`` period in ps from ``CRE_CLK_PERIOD``, which each grade's
@@ -528,6 +529,8 @@ matching ``scan_out``.
 In mode ``shift`` the clock is ``clk_scan`` (10 ns) on port ``clk``, with
 ``scan_en = 1`` and ``test_mode = 1``.
 
+Spare flops are chained like every other flop (section "Spare cells").
+
 Floorplan
 =========
 
@@ -564,12 +567,12 @@ A 1.6:1 core of 7,062.5 um2 is 66.44 um wide. Rounded up to whole sites
 51.9% utilization). A margin of 1.08 um (four rows) on every side holds the
 pins, so the die is 68.634 x 108.54 um (7,449.5 um2).
 
-Utilization is counted as the outline was sized: the cells, taps and macros
-of the placed design, before the clock tree and the repair after it, over the
-core. It must be 52% within 1.5 points, which ``make targets`` checks on the
-placed slice. Placement's port buffers and repair raise it to 53.3%. The
-clock tree and hold repair add their cells later, and ``make targets``
-reports the routed figure beside the placed one.
+Utilization is counted as the outline was sized: the cells (spare cells
+included), taps and macros of the placed design, before the clock tree and
+the repair after it, over the core. It must be 52% within 1.5 points, which
+``make targets`` checks on the placed slice. Placement's port buffers and
+repair raise it to 53.3%. The clock tree and hold repair add their cells
+later, and ``make targets`` reports the routed figure beside the placed one.
 
 The plan assumed 22,000 cells at 0.1125 um2 each and a core of 72 x 115 um.
 The netlist has 12,330 cells at a mean of 0.133 um2 (1,637.2 um2 before the
@@ -968,6 +971,111 @@ With 0 at the inputs, the slice had padded 290 input paths with 279 of its
 396 hold buffers, on paths that the top's wires already delay by 70 ps or
 more.
 
+Spare cells
+===========
+
+Both levels carry spare cells in their base layers, so that a late
+functional fix can be made in the metal and via layers alone. The cells sit
+in clusters. A cluster contains a tie pair (``TIEHIx1`` and ``TIELOx1``), one
+each of ``NAND2xp5``, ``NOR2xp33``, ``INVx1``, ``AOI22xp5``, ``OAI22xp5`` and
+``BUFx2``, and two scan flops (``SDFHx1``), all RVT, and takes 1.225 um2. The
+mix follows the logic that a fix is likely to need. The ECO revision's patch
+was mapped to AND-OR gates (AO32, AO33, AO222 and AO332), AND and OR gates
+(AND2, AND5, OR2 and OR3) and inverters, and each of these can be rebuilt
+from two-input NAND and NOR gates, AOI22 and OAI22 gates and inverters. The
+buffer drives a long new wire, in the place of a repeater.
+
+Every gate input and every flop's ``D`` is tied through the cluster's own
+tie cells, the inputs of the NAND2 and the AOI22 high and all others low. No
+functional output is connected. Instances are named
+``spare_<region>_...`` (for example ``spare_state_w0_nand2_0``) and are
+fixed. A script places them after the macros, taps and pins and before
+global placement. It finds the regions from the floorplan, that is from the
+pin faces of the macros, the pin faces of the block and, at the top, the
+bands beside the slice rows.
+
+Spare flops hang on their region's clock net before the clock tree is
+built, so the tree builder takes them as sinks and clocks each from its
+nearest leaf. Their ``SE`` is on ``scan_en``, and the scan stitch chains them
+like every other flop, so only their ``D`` is tied. A metal fix therefore
+changes no clock tree cell, place or sink and no chain, and rewires only
+``D`` and the functional loads. Spare gates and tie cells are marked
+do-not-touch, so the repair steps neither resize nor remove them. Spare
+cells add leakage and clock pin load, and the power of each grade counts
+them.
+
+Spare cells in a slice
+----------------------
+
+A slice holds seven clusters, 42 gates and 14 flops on ``clk`` in all, in
+8.6 um2. Four serve the state loop, one beside the pin face of each state
+bank, just beyond the 6 um ECO room strip and level with the middle of the
+bank, so two lie west of the bank column and two east of it. One serves the
+log control and faces the log RAM's pins, just west of the RAM and level
+with them. The bin queue and the tile control each get one just inside the
+south edge, by the bin pins and by the tile pins.
+
+The number of clusters comes from the utilization ceiling. Utilization at
+placement, spare cells included, must stay within 52% plus 1.5 points. At
+53.34% in release 1.3 that left (53.5 - 53.34)% of the 7,071.5 um2 core,
+about 11 um2, and the seven clusters take 8.6 um2 of it (0.12 points). A
+slice site therefore serves a fix of about six gates and two flops, or up to
+about 20 gates with its neighbouring clusters. A per-lane change in a slice,
+or a change the size of the ECO revision's, needs a placement ECO like the
+ECO revision's and not a metal one.
+
+Spare cells at the top
+----------------------
+
+The top holds twenty clusters, about 29 um2. Six lie by the register slave,
+in the west end of the south band east of the AXI4-Lite pins, in three
+columns 11 um apart and two rows. Each of them holds two of every gate and
+three flops, two on ``clk_lite`` and one on ``clk``, because the register
+slave has registers in both clocks. Seven lie along the south band by the
+dispatcher and the init engine, and seven along the north band by the
+reduction and the log merge, spread evenly east of the register slave's
+clusters, each with two ``clk`` flops.
+
+A fix of a few dozen gates and two or three flops at the register slave
+must find its spares within about 20 um of the logic that it changes, so
+that each new wire stays within the reach of one repeater at 935 MHz. The
+top's goal on the cells that layout adds is judged without the spare cells,
+which are listed apart. The cell ceilings of the limits count the synthesized
+netlist, which has no spare cells, and are unchanged.
+
+Metal revision
+==============
+
+The metal revision is the third revision of the block, and
+``PARAMS.REVISION`` reads 2 in it. It changes the AXI4-Lite slave at the top
+and nothing else. A read or a write of an unmapped address, and a write whose
+``wstrb`` is not 0xF, get the response SLVERR (``2'b10``). Such a write is
+still ignored and such a read still returns 0. Every other access gets OKAY,
+as in the base and ECO revisions. The interface document gives the response
+to each access in each revision. The change follows the chip's
+interconnect, which reports a stray access to software as a slave error,
+and an OKAY on an ignored partial write would hide a driver fault.
+
+The change is made in the metal and via layers on the ECO revision's
+layouts. Its RTL is a second patch in ``eco/``, applied after the ECO
+revision's patch. The patched RTL is synthesized, and a script on the ECO
+revision's routed top maps the change onto spare cells in reach (a spare
+buffer or inverter stands in for a repeater), rewires the nets and routes
+only the changed nets again. No cell is added, removed, resized or moved,
+and the fill stays. The slices are those of the ECO revision, with the same
+GDS. If the spares in reach cannot hold a change, its logic is rewritten to
+share cells, since a change to the base layers is not allowed. The run
+record lists the spares used, the nets routed again and the metal and via
+layers whose shapes changed, because those layers are the masks that the
+fix costs.
+
+The metal revision is signed off by the variant ``metal`` of ``cre_top`` and
+``cre_top_935``. Its frozen design is the ECO revision's routed top, and it
+keeps the base layers (the same cells in the same places, fill included),
+the ports, the pins and their order, the outline and the clock tree.
+Equivalence is proved against a synthesis of the patched RTL, and the top
+counts its slices from the ``eco`` runs of the same grade.
+
 Sign-off
 ========
 
@@ -975,7 +1083,10 @@ The block is signed off when one ``make signoff`` from a clean checkout, on
 an empty build folder, gives SIGNOFF PASS from the ``signoff`` command for
 every level and revision in every speed grade, and the project's own checks
 of the targets that the command does not measure pass in that same run, in
-each grade. Those own checks are:
+each grade. That is ten runs: ``cre_slice`` and ``cre_slice_935`` in the
+variants ``base`` and ``eco``, and ``cre_top`` and ``cre_top_935`` in
+``base``, ``eco`` and ``metal``. The slices have no metal variant, because
+the metal revision keeps the ECO revision's slices. The own checks are:
 
 * flat timing of the top with its six slices, setup at SS and hold at FF
   (``make flat-timing``);
@@ -988,6 +1099,9 @@ each grade. Those own checks are:
 
 ``make own-checks`` runs them with the unit tests and ``make top-goals``,
 which fails on a missed layout goal that ``signoff/pending`` does not list.
+The ECO revision runs these checks on its own layouts. The metal revision
+runs the scan shift, the four-state simulation, and the flat timing and flat
+clock in both grades, on its own top with the ECO revision's slices.
 
 Layout goals that later release jobs set, such as the global router's
 overflow against its adjusted capacity, the cells that layout adds, or
@@ -1002,4 +1116,5 @@ The RTL of the base revision is frozen at commit f4e2ff2, after the first
 full pass through routing and sign-off at both levels. A later change of the
 RTL needs a reason from a report, a review or a failing test, written in the
 commit message or in a run record. The ECO revision is a patch on a copy of
-this RTL and leaves the frozen files as they are.
+this RTL and leaves the frozen files as they are. The metal revision is a
+second patch, applied after the ECO revision's.

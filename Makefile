@@ -135,7 +135,21 @@ signoff-top: top-final top-gds
 # Own checks of each grade on its runs. Scan shift, the four-state simulation
 # and the unit tests do not depend on the clock and run once.
 own-checks:
-	scripts/run_steps.sh scan-shift xcheck unit flat-timing flat-clock targets top-goals
+	scripts/run_steps.sh top-layout-equiv scan-shift xcheck unit flat-timing flat-clock targets top-goals
+
+# The base top's netlist proved against its synthesis, with the slices
+# compared at their pins and the test inputs held at 0. This proof stands in
+# where the sign-off command's equivalence leaves the top's clk_lite spare
+# flops undecided.
+.PHONY: top-layout-equiv
+$(TOP_WORK)/equiv.v: $(TOP_RESULTS)/6_final.odb flow/scripts/write_netlist.tcl
+	NETLIST_ODB=$< NETLIST_FILE=$@ $(LAYOUT_RUN) flow/scripts/write_netlist.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
+top-layout-equiv: EQUIV_LIBS = $(LAYOUT_LIBS) $(CURDIR)/$(TOP_SLICE_LIB_SLOW)
+top-layout-equiv: $(TOP_WORK)/equiv.v
+	SYNTH_SOURCES="$(TOP_NETLIST)" EQUIV_CLOCKS=clk EQUIV_CONSTANTS="scan_en=0 test_mode=0" \
+	  EQUIV_REMOVED_PORTS=scan_out $(EQUIV_RUN) $(TOP_WORK)/layout_equiv cre_top $< $(TOP_WORK)/synth/stages
 
 own-checks-935:
 	scripts/run_steps.sh flat-timing-935 flat-clock-935 targets-935

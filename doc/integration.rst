@@ -274,8 +274,8 @@ Both levels carry spare cells in their base layers, so that a late fix can
 be made in the metal and via layers alone. A cluster holds a tie pair, one
 each of ``NAND2xp5``, ``NOR2xp33``, ``INVx1``, ``AOI22xp5``, ``OAI22xp5`` and
 ``BUFx2``, and two ``SDFHx1`` scan flops, all RVT, and takes 1.225 um2. The
-clusters by the register slave hold two of each gate and three flops and
-take 2.0 um2. Every gate input and flop ``D`` is tied to the cluster's own
+clusters by the register slave hold five NAND2, five NOR2, four inverters,
+one each of AOI22, OAI22 and BUFx2 and three flops, and take 2.19 um2. Every gate input and flop ``D`` is tied to the cluster's own
 tie cells, and no functional output is connected. The flops are clocked from
 the nearest leaf of their region's clock and are in the scan chains. The
 cells are named ``spare_<region>_...`` and are in the hand-off netlists and
@@ -327,7 +327,7 @@ GDS like any other cell.
      - register slave, east of the AXI4-Lite pins in the south-west corner
      - 6
      - ``spare_west_0_0`` to ``spare_west_2_1``
-     - 72
+     - 102
      - 12 on ``clk_lite``, 6 on ``clk``
    * - ``cre_top``
      - south band, by the dispatcher and the init engine
@@ -342,10 +342,10 @@ GDS like any other cell.
      - 42
      - 14 on ``clk``
    * - ``cre_top``, in all
-     - about 29 um2
+     - 30.3 um2
      - 20
      -
-     - 156
+     - 186
      - 12 on ``clk_lite``, 34 on ``clk``
 
 A fix of a few dozen gates and two or three flops at the register slave is
@@ -359,15 +359,23 @@ A metal fix is made as the metal revision was:
 
 1. The RTL change, with the testbench's expectations, is written as a patch
    in ``eco/`` that applies after the ECO revision's patch.
-2. The patched RTL is synthesized.
-3. The mapping script works on the ECO revision's routed top. It maps the
-   change onto spare cells in reach, with a spare buffer or inverter in
-   place of a repeater, rewires the nets and routes only the changed nets
-   again. No cell is added, removed, resized or moved.
-4. The variant ``metal`` of ``cre_top`` and ``cre_top_935`` is signed off,
-   with equivalence against the synthesized patched RTL, and the project's
-   own checks run on it (scan shift, four-state simulation, and flat timing
-   and flat clock in both grades).
+2. The patched RTL is synthesized as usual (``make metal-top-synth``) and
+   once more in the spare kinds alone (``make metal-spare-synth``).
+3. ``make metal-top`` takes the difference of the spare-kind netlist against
+   the ECO revision's routed top, maps it onto the nearest free spares of
+   each kind and clock (spare buffers in front of a new register where its
+   hold needs them), rewires the nets and routes only the changed nets
+   again. It stops if a cell was added, removed, resized or moved, if a
+   chain is broken, or if the routed fix has a rule violation that the ECO
+   revision lacks. ``build/metal/cre_top/reports/asap7/cre_top/metal/metal_patch.txt``
+   lists the spares used, and ``build/metal/cre_top/reports/metal_layers.txt``
+   the layers whose shapes changed.
+4. The variant ``metal`` of ``cre_top`` and ``cre_top_935`` is signed off
+   (``make signoff-metal-top``), with equivalence against the synthesized
+   patched RTL, and ``make own-checks-metal own-checks-metal-935`` runs the
+   project's own checks on it (layout equivalence, scan shift, four-state
+   simulation, the bench results against the ECO revision's, flat timing
+   and flat clock in both grades, and ``make targets``).
 
 The run record lists the spare cells used, the nets routed again and the
 metal and via layers whose shapes changed, which is the number of masks

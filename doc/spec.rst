@@ -1027,11 +1027,15 @@ ECO revision's and not a metal one.
 Spare cells at the top
 ----------------------
 
-The top holds twenty clusters, about 29 um2. Six lie by the register slave,
+The top holds twenty clusters, 30.3 um2. Six lie by the register slave,
 in the west end of the south band east of the AXI4-Lite pins, in three
-columns 11 um apart and two rows. Each of them holds two of every gate and
-three flops, two on ``clk_lite`` and one on ``clk``, because the register
-slave has registers in both clocks. Seven lie along the south band by the
+columns 11 um apart and two rows. Each of them holds five NAND2, five NOR2,
+four inverters, one each of AOI22, OAI22 and BUFx2, and three flops, two on
+``clk_lite`` and one on ``clk``, because the register slave has registers
+in both clocks. The gates lean to NAND2, NOR2 and inverters because address
+decodes take most of a fix there. The trial synthesis of the metal patch in
+spare kinds gave 26 NOR2, 19 NAND2, 24 inverters, five AOI22 and two OAI22
+once the fix reads only register, pin and macro nets of the base. Seven lie along the south band by the
 dispatcher and the init engine, and seven along the north band by the
 reduction and the log merge, spread evenly east of the register slave's
 clusters, each with two ``clk`` flops.
@@ -1058,11 +1062,21 @@ and an OKAY on an ignored partial write would hide a driver fault.
 
 The change is made in the metal and via layers on the ECO revision's
 layouts. Its RTL is a second patch in ``eco/``, applied after the ECO
-revision's patch. The patched RTL is synthesized, and a script on the ECO
-revision's routed top maps the change onto spare cells in reach (a spare
-buffer or inverter stands in for a repeater), rewires the nets and routes
-only the changed nets again. No cell is added, removed, resized or moved,
-and the fill stays. The slices are those of the ECO revision, with the same
+revision's patch. The patched RTL is synthesized twice, once as for any
+revision (the reference of equivalence) and once in the spare kinds alone.
+The difference between the spare-kind netlist and the ECO revision's routed
+top gives the new logic. It reads only nets that a register, a pin or a
+macro drives, so that no weak gate of the base gains a long load. A changed
+register input whose new value is its old one joined with one or two
+existing nets is mended in place with a spare AOI22 or NOR2 and an inverter
+(the revision field of ``PARAMS``). A script on the ECO revision's routed
+top then maps each new gate onto the nearest free spare of its kind and
+each new register onto the nearest free spare flop of its clock, working
+back from the changed points. A new register whose hold estimate falls
+short of the flow's margin plus 10 ps gets free spare buffers in front of
+its ``D``, since the fix can add no hold cell. A cell that the fix replaces
+stays in place with its output open. Only the changed nets are routed again.
+No cell is added, removed, resized or moved, and the fill stays. The slices are those of the ECO revision, with the same
 GDS. If the spares in reach cannot hold a change, its logic is rewritten to
 share cells, since a change to the base layers is not allowed. The run
 record lists the spares used, the nets routed again and the metal and via

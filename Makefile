@@ -232,7 +232,7 @@ METAL_VARIANT = -D variant=metal -D work=build/metal -D slice_run=eco
 
 .PHONY: signoff-metal-top own-checks-metal own-checks-metal-935 flat-timing-metal flat-clock-metal targets-metal
 .PHONY: flat-timing-metal-935 flat-clock-metal-935
-signoff-metal-top: metal-top
+signoff-metal-top: metal-top metal-top-synth
 	$(call signoff_grades,cre_top,metal,$(METAL_VARIANT))
 
 own-checks-metal:

@@ -317,13 +317,32 @@ def is_register(master, sequential):
 
 
 def sourced(design, net, signatures):
-    """A net driven by a register, a pin, a macro or a tie cell. A metal fix
-    takes only such nets from the database, so that its spare cells load no
-    gate, buffer or inverter of the base logic over a long wire."""
+    """A net driven by a register, a pin's buffers, a macro or a tie cell. A
+    metal fix takes only such nets from the database, so that its spare
+    cells load no gate of the base logic over a long wire and no pin but
+    through its buffer."""
     driver = design.drivers.get(net)
-    if driver is None or driver[0] == "port" or not signatures.is_logic(driver[0]):
+    if driver is None:
         return True
-    return design.insts[driver[0]]["master"].startswith("TIE")
+    if driver[0] == "port":
+        return False
+    if not signatures.is_logic(driver[0]):
+        return True
+    master = design.insts[driver[0]]["master"]
+    if master.startswith("TIE"):
+        return True
+    if master.startswith(BUFFERS):
+        current = design.insts[driver[0]]["pins"]["A"]
+        for _ in range(16):
+            source = design.drivers.get(current)
+            if source is None:
+                return False
+            if source[0] == "port":
+                return True
+            if not design.insts[source[0]]["master"].startswith(BUFFERS):
+                return False
+            current = design.insts[source[0]]["pins"]["A"]
+    return False
 
 
 # Choice among the database's nets of one signature

@@ -342,36 +342,51 @@ foreach item $eco_rewires {
   }
 }
 
-# Cells that the fix leaves idle stay in place with their outputs open, as
-# spare cells are
+# Cells that the fix leaves idle stay in place, as spare cells do: outputs
+# open and inputs on the tie net of the nearest spare cluster, so that they
+# load no net of the fix. Cells that only those fed go the same way.
+set tie_lows [lmap inst [$block getInsts] {
+  if {![string match spare_*_tielo [$inst getName]]} continue
+  set inst
+}]
 set idle {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
-  if {[string match spare_* [$inst getName]]} continue
-  set outputs {}
-  set loaded 0
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    lappend outputs $iterm
-    if {[llength [$net getBTerms]]} {
-      incr loaded
-    }
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal]} {
+while {1} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    if {[string match spare_* [$inst getName]]} continue
+    set outputs {}
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      lappend outputs $iterm
+      if {[llength [$net getBTerms]]} {
         incr loaded
       }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          incr loaded
+        }
+      }
     }
-  }
-  if {[llength $outputs] && !$loaded} {
+    if {![llength $outputs] || $loaded} continue
     foreach iterm $outputs {
-      set net [$iterm getNet]
-      touch $net
+      touch [$iterm getNet]
       $iterm disconnect
     }
-    lappend idle "[$inst getName] [$master getName]"
+    lassign [nearest $tie_lows [centre_of $inst]] tie distance
+    set tie_net [[[$tie findITerm L] getNet] getName]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        reconnect $iterm $tie_net
+      }
+    }
+    lappend idle "[$inst getName] [$master getName], inputs on $tie_net"
+    incr found
   }
+  if {!$found} break
 }
 
 # Hold of the new registers

@@ -57,3 +57,4 @@ grade_935_1,cre_top,"trial 3: hold in every round with small cells, measured sli
 grade_935_1,cre_top,"trial 6: slice clock pins to the top's register mean, late leaves sized (sign-off timing group at 1069 ps; flat setup +11.4, hold +6.9, skew 37.5 SS)",17.5,0.0,8.5,,0,,grade_935_1.rst
 make_signoff_5,both,"sign-off of both revisions and grades from a clean checkout of 165a75a (850 / 935 MHz: slice, top)",105.9 / 63.9 / 124.5 / 17.5,0.0,7.3 / 8.5,65,0,1940.5 / 3181.3,make_signoff_5.rst
 make_signoff_5b,both,"second clean make signoff of ce23fa3, record compared (850 / 935 MHz: slice, top)",105.9 / 63.9 / 124.5 / 17.5,0.0,7.3 / 8.5,65,0,1940.5 / 3181.3,make_signoff_5.rst
+release_14_1,both,"release 1.4 from a clean checkout of 6ea3c0f, metal revision from d79a038 (850 / 935 MHz: slice, top; top equiv open on spare flops)",118.8 / 76.8 / 162.2 / 55.2,0.0,14.7 / 6.8,861,0,1957.7 / 3216.9,release_14_1.rst

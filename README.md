@@ -6,120 +6,120 @@ every context-coded bin against 16 candidate context initializations (two
 tables at eight slice QPs each), adds up each candidate's fractional-bit cost,
 and reports the cheapest candidate of each picture together with a per-CTU
 estimate at the base QP. It is built in the ASAP7 kit as six hardened slices
-(`cre_slice`) and a top (`cre_top`), in two revisions: the base revision and
+(`cre_slice`) and a top (`cre_top`), in three revisions: the base revision,
 an ECO revision that forwards the state loop's write-back and so never
-stalls. Each layout is signed off in two speed grades, 850 MHz and 935 MHz.
+stalls, and a metal revision, made in metal and via layers alone on the ECO
+revision's layouts, whose AXI4-Lite slave answers SLVERR to unmapped and
+partial-strobe accesses. Both levels carry spare cells in their base layers
+for such fixes. Each layout is signed off in two speed grades, 850 MHz and
+935 MHz.
 
 <img src="doc/images/cre_top_plan.png" alt="top plan: six slices in two rows, the top's cells in the south band, the channel and the north band, slice pins on their edges" width="480">
 
-**Status.** Release 1.3 is signed off at the specification's targets in both
-speed grades. Its build sources are those of commit 165a75a. One `make
-signoff` from a clean checkout of 165a75a, on an empty build folder, gave
-SIGNOFF PASS eight times: `cre_slice`, `cre_top` (850 MHz), `cre_slice_935`
-and `cre_top_935` (935 MHz), each in the base and ECO revisions, on the same
-layouts, and every own check of the targets that the command does not
-measure passed in both grades: flat timing, flat clock insertion delay and
-skew, scan shift through every chain, the four-state simulation and `make
-targets`; 8 steps passed and 0 failed (`runs/make_signoff_5.rst`). The
-layouts had changed, so that run wrote its figures to `runs/signoff.csv`
-(`--record`), and its record check reads "written, not compared". `make
-release` then ran the release bars on that build, all eight SIGNOFF PASS
-with the record check comparing against those figures, and `make views`
-wrote both revisions' hand-off views with the function SDC of each grade
-(same record). A second `make signoff` from a clean checkout of ce23fa3 (same
-build sources), without recording, gave SIGNOFF PASS eight times with each
-run's record check comparing against the committed figures, and every own
-check passed (same record).
+**Status.** Release 1.4 is built from commit 6ea3c0f. One `make signoff
+SIGNOFF_OPTIONS=--record` from a clean checkout of 6ea3c0f, on an empty
+build folder, ran the ten whole sign-off runs (`runs/release_14_1.rst`).
+The four slice runs, `cre_slice` and `cre_slice_935` in the base and ECO
+revisions, gave SIGNOFF PASS. The four top runs of the base and ECO
+revisions, `cre_top` and `cre_top_935`, passed every check but one and ended
+SIGNOFF FAIL on the equivalence check alone: it leaves 8 of the top's 12
+`clk_lite` spare flops undecided. Those flops exist only in the layout, their
+`D` is tied and only the scan chain reads them, so we take this as a limit
+of the check. It stands in `signoff/pending` as a row that begins with
+"tool:", so a run of the current commit reads SIGNOFF OPEN for the top,
+which is not signed off. Our own proof of each revision's routed top
+against its synthesized netlist stands in and passes (`make
+top-layout-equiv`, `eco-top-layout-equiv`, `metal-top-layout-equiv`), and
+it fails on a netlist with one gate changed. The own checks of the base and ECO revisions passed in both grades but one: `top-goals` failed on the flat hold goal, which had no pending row in 6ea3c0f (the rows of a57da3f list it).
 
-Two layout goals that release jobs set for the top stay open in
-`signoff/pending`, with their figures and causes. Neither is a target of the
-specification, so neither decides the sign-off:
+The metal revision was built and signed off in the same checkout from commit d79a038, after the first metal runs of 6ea3c0f had failed on a missing reference netlist and on slew at SS (`runs/release_14_1.rst`); the ECO layouts that d79a038 rebuilt were identical by hash to those that the ECO runs had read. Its two runs read SIGNOFF OPEN with 28 checks passed and the equivalence item of the tool rows open (7 spare flops undecided); frozen (base layers, ports, pins, pin order, outline, clock tree), DRC, LVS, routing, slack and electrical pass. The fix uses 79 spare cells (76 gates and 3 flops), adds, removes, resizes and moves no cell, and changes shapes on 12 layers, M2 to M7 and V1 to V6. Its own checks passed (scan shift of all 30 chains, four-state check, bench results equal to the ECO revision's in every run, flat timing and clock in both grades, `make targets`) but one: our own proof of the metal top, `metal-top-layout-equiv`, ended INCONCLUSIVE (exit 2), so nothing of ours stands in for the sign-off's equivalence there; the sign-off's own equivalence check paired and proved every register but the 7 spare flops. `make release` passed the release bars of the four slice runs on the same build.
 
-- `cre_top_cells_added`: layout adds 6,079 cells to the top against the
-  area recovery's goal of at most 5,500 (6,443 in release 1.2; same run).
-- `cre_top_routing`: the top's global routing ends 65 tracks over its
-  adjusted capacity on 65 gcell edges (20 in release 1.2; same run);
-  detailed routing closes with no violation, and the routing, DRC and LVS
-  checks pass in all eight runs (the antenna check is not applicable: the
-  kit has no antenna rules).
+Open in `signoff/pending`, with figures and causes:
 
-Release 1.3 adds the 935 MHz grade and changes no function and nothing that
-chip integration sees: outline, slice positions, pins and SRAMs are those of
-release 1.2. Synthesis keeps the 850 MHz clock, so the slice's netlist is
-release 1.2's; layout closes at 1,069 ps with LVT and SLVT open to the
-repairs, balances the slice clock pins to the top's register mean, and sizes
-late clock leaves (`runs/grade_935_1.rst`). Release 1.2 was built from
-commit ede5efb, release 1.1 from 79ee274 and release 1.0 from 43482e5. The
-base RTL is that of commit 67496fb; the ECO revision is the patch in `eco/`.
-Commits after 165a75a change only documents, run records, the recorded
-figures, the layout pictures' library list and CI's check of the 935 MHz
-configurations; none changes a layout.
+- `cre_top:equiv:registers` and `cre_top_935:equiv:registers` (tool), as
+  above.
+- `cre_top_cells_added`: layout adds 5,570 cells to the top, spare cells
+  left out, against a goal of at most 5,500 (6,079 in release 1.3).
+- `cre_top_routing`: global routing of the top ends 861 tracks over the
+  adjusted capacity on 599 gcell edges (65 in release 1.3); detailed routing
+  closes with no violation and the routing, DRC and LVS checks pass.
+- `cre_top_hold_margin`: flat hold at FF with the slices is +2.3 ps in the
+  base revision and +1.6 ps in the ECO revision, against the layout goal of
+  5 ps (the specification's target, 0 ps, is met).
+
+The last three are layout goals of release jobs, not targets of the
+specification. `make release` was run on the slices only (see below); the
+top's release bars cannot pass while the tool rows stand, since the release
+bars allow nothing open. Release 1.3 was built from 165a75a, release 1.2
+from ede5efb, release 1.1 from 79ee274 and release 1.0 from 43482e5. The
+base RTL is that of commit 67496fb; the ECO and metal revisions are the
+patches in `eco/`. Commits after 6ea3c0f change documents, run records, the
+recorded figures, the pending rows and the own checks (`top-layout-equiv`);
+none changes a layout.
 
 ## Targets and results
 
 Each figure names the run that made it; the records are in `runs/`. Unless a
 row says otherwise, the figures come from the whole runs of the `signoff`
-command and the own checks in the clean `make signoff` of 165a75a
-(`make_signoff_5`), and the function figures also from `make ci`. Where a
-cell holds two figures, they are the 850 MHz and the 935 MHz grade, side by
-side; one figure holds for both.
+command and the own checks in the clean `make signoff` of 6ea3c0f
+(`release_14_1`). Where a cell holds two figures, they are the 850 MHz and
+the 935 MHz grade, side by side; one figure holds for both.
 
 The specification's targets, which decide the sign-off:
 
-| target | goal | `cre_slice` base | `cre_top` base | `cre_slice` ECO | `cre_top` ECO |
-|---|---|---|---|---|---|
-| sign-off verdict, 850 / 935 MHz | SIGNOFF PASS | PASS / PASS, 27 checks | PASS / PASS, 28 checks | PASS / PASS, 28 checks | PASS / PASS, 29 checks |
-| `clk` period, 850 / 935 MHz | 1,176 / 1,069 ps | | | | |
-| setup at SS | 0 ps or more | +105.9 / +63.9 ps | +124.5 / +17.5 ps | +105.8 / +63.8 ps | +124.5 / +17.5 ps |
-| hold at FF | 0 ps or more | +7.3 ps | +8.5 ps | +7.4 ps | +8.5 ps |
-| flat timing, slices included | 0 ps or more | | setup +118.4 / +11.4 ps SS, hold +6.9 ps FF | | setup +118.3 / +11.3 ps SS, hold +6.0 ps FF |
-| insertion delay, flat | 595 ps (714 `clk_lite`) | | 444.2 ps SS, 304.6 ps FF `clk`; 433.5 ps SS `clk_lite` | | 444.3 ps SS, 304.7 ps FF `clk`; 433.9 ps SS `clk_lite` |
-| skew, flat | 100 ps | 15.7 ps inside | 37.5 ps SS, 46.3 ps TT, 54.8 ps FF | | 37.5 ps SS, 46.4 ps TT, 54.8 ps FF |
-| static IR drop | 1.0% slice, 2.0% top, 3% together | 0.657% / 0.722% | 1.557% / 1.711% (2.21% / 2.43% together) | 0.657% / 0.722% | 1.564% / 1.718% |
-| power at SS, sustained workload | (estimate) | 33.6 / 36.9 mW, leakage 0.73 mW | 207.0 / 227.4 mW; top's own 5.25 / 5.77 mW | 33.8 / 37.1 mW | 207.8 / 228.3 mW |
-| DRC, LVS, detailed routing | clean | clean | clean | clean | clean |
-| die area (locked goal) | 7,400 to 7,500 um2; 63,500 to 65,000 um2 | 7,449.5 um2 | 64,200.1 um2 | 7,449.5 um2 | 64,200.1 um2 |
-| ECO allowance per slice | 200 added, 400 moved | | | 146 added, 49 moved | 8 added, 0 moved |
-| cells, planned size | 12,500 a slice, 16,500 top, about 110,000 placed | 12,513 synthesized, 13,782 placed | 15,918 synthesized, 21,997 placed (104,689 in all) | 12,781 synthesized, 13,892 placed | 15,839 synthesized, 22,005 placed |
-| SRAMs | 5 a slice, 30 in all | 5 | 30 in all | 5 | 30 in all |
-| utilization of the slice | 52% within 1.5 points, placed | 53.34% placed (53.80% routed) | | 53.34% placed (53.97% routed) | |
-| SLVT share | 28% or less | 5.4% | 3.2% | 5.3% | 3.2% |
-| `bin_rate_pct` | 100 | 100 | 100 | 100 | 100 |
-| `bin_rate_raw_pct` (distance-two reuse) | 100 in the ECO revision | 78 | 78 | 100 | 100 |
-| mutants caught | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 |
-| coverage, lines and branches | 90% | 98.9%, 95.3% | 99.0%, 97.5% | 98.2%, 94.6% | 98.7%, 97.2% |
-| scan chains | at most 700 flops | 4, 2,281 flops | 30 in all, shifted | 4, shifted | 30 in all, shifted |
+| target | goal | `cre_slice` base | `cre_top` base | `cre_slice` ECO | `cre_top` ECO | `cre_top` metal |
+|---|---|---|---|---|---|---|
+| sign-off verdict, 850 / 935 MHz | SIGNOFF PASS | PASS / PASS | FAIL / FAIL on equiv alone (tool row) | PASS / PASS | FAIL / FAIL on equiv alone (tool row) | OPEN / OPEN on equiv alone (tool row) |
+| `clk` period, 850 / 935 MHz | 1,176 / 1,069 ps | | | | | |
+| setup at SS | 0 ps or more | +118.8 / +76.8 ps | +162.2 / +55.2 ps | +119.9 / +77.9 ps | +162.3 / +55.3 ps | +162.4 / +55.4 ps |
+| hold at FF | 0 ps or more | +14.7 ps | +6.8 ps | +14.7 ps | +6.8 ps | +6.8 ps |
+| equivalence, own proof of the routed top | equivalent | | EQUIVALENT | EQUIVALENT | EQUIVALENT | INCONCLUSIVE (open) |
+| flat timing, slices included | 0 ps or more | | setup +160.7 / +53.7 ps SS, hold +2.3 ps FF | | setup +160.3 / +53.3 ps SS, hold +1.6 ps FF | setup +162.2 / +55.2 ps SS, hold +1.6 ps FF |
+| insertion delay, flat | 595 ps (714 `clk_lite`) | | 452.2 ps SS, 292.3 ps FF `clk`; 438.0 ps SS `clk_lite` | | 452.2 ps SS `clk`; 438.0 ps SS `clk_lite` | 452.2 ps SS `clk` |
+| skew, flat | 100 ps | 20 ps inside | 46.7 ps SS, 40.8 ps TT, 41.0 ps FF | | 46.7 ps SS, 40.9 ps TT, 40.5 ps FF | 46.7 ps SS, 40.9 ps TT, 40.5 ps FF |
+| static IR drop | 1.0% slice, 2.0% top, 3% together | 0.657% / 0.722% | 1.558% / 1.711% (2.21% together at 850) | 0.657% / 0.722% | 1.564% / 1.719% | 1.564% / 1.719% |
+| power at SS, sustained workload | (estimate) | 33.6 / 37.0 mW, leakage 0.73 mW | 207.3 / 227.7 mW, leakage 0.146 mW | 33.8 / 37.1 mW | 208.1 / 228.6 mW | 208.1 / 228.6 mW |
+| DRC, LVS, detailed routing | clean | clean | clean | clean | clean | clean |
+| die area (locked goal) | 7,400 to 7,500 um2; 63,500 to 65,000 um2 | 7,449.5 um2 | 64,200.1 um2 | 7,449.5 um2 | 64,200.1 um2 | 64,200.1 um2 |
+| ECO allowance per slice | 200 added, 400 moved | | | 147 added, 54 moved | 14 added, 0 moved | 0 added, 0 moved, 0 resized |
+| cells, planned size | 12,500 a slice, 16,500 top, about 110,000 placed | 12,513 synthesized, 13,923 placed | 15,936 synthesized, 21,778 placed (104,624 in all, spares left out) | 12,781 synthesized, 14,034 placed | 15,828 synthesized, 21,792 placed | 15,920 synthesized, 21,792 placed (as ECO) |
+| spare cells | (release 1.4) | 7 clusters, 70 cells, 8.57 um2 | 20 clusters, 272 cells, 30.27 um2 (0.94% of the cell area) | as base | as base | 82 used, 190 free |
+| SRAMs | 5 a slice, 30 in all | 5 | 30 in all | 5 | 30 in all | 30 in all |
+| utilization of the slice, spares included | 52% within 1.5 points, placed | 53.43% placed (54.05% routed) | | 53.43% placed (54.21% routed) | | |
+| SLVT share | 28% or less | 4.7% | 4.6% | 4.6% | 4.6% | as ECO |
+| `bin_rate_pct` | 100 | 100 | 100 | 100 | 100 | 100 |
+| `bin_rate_raw_pct` (distance-two reuse) | 100 in the ECO and metal revisions | 78 | 78 | 100 | 100 | 100 |
+| mutants caught | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| coverage, lines and branches | 90% | 98.9%, 95.3% | 99.0%, 97.5% | 98.2%, 94.6% | 98.7%, 97.2% | 98.7%, 97.2% |
+| scan chains | at most 700 flops | 4, shifted | 30 in all, shifted | 4, shifted | 30 in all, shifted | 30 in all, shifted |
 
 Layout goals that release jobs set, measured and tracked (the top's by
 `make top-goals`), which do not decide the sign-off (same run):
 
-| layout goal | goal | `cre_slice` base | `cre_top` base | `cre_slice` ECO | `cre_top` ECO |
-|---|---|---|---|---|---|
-| setup margin at SS, for a later ECO | 35 ps at 850 MHz (release 1.2) | +105.9 ps | +124.5 ps | +105.8 ps | +124.5 ps |
-| hold margin at FF | 5 ps (release 1.2) | +7.3 ps | +8.5 ps | +7.4 ps | +8.5 ps |
-| flat margins, slices included | 35 ps setup SS, 5 ps hold FF (release 1.2) | | +118.4 ps, +6.9 ps | | +118.3 ps, +6.0 ps |
-| global routing of the top | no edge over adjusted capacity | | 65 tracks over on 65 gcell edges (open; 20 in release 1.2) | | as base (layout ECO) |
-| cells added by layout at the top | at most 5,500 (release 1.2 goal) | | 6,079 (open; 6,443 in release 1.2) | | 8 by the layout ECO over the base |
+| layout goal | goal | `cre_top` base | `cre_top` ECO |
+|---|---|---|---|
+| setup margin at SS, for a later ECO | 35 ps at 850 MHz (release 1.2) | +162.2 ps, flat +160.7 ps | +162.3 ps, flat +160.3 ps |
+| hold margin at FF | 5 ps (release 1.2) | top +6.8 ps, flat +2.3 ps (open) | top +6.8 ps, flat +1.6 ps (open) |
+| global routing of the top | no edge over adjusted capacity | 861 tracks over on 599 gcell edges (open; 65 in release 1.3) | as base (layout ECO) |
+| cells added by layout at the top | at most 5,500, spares left out | 5,570 (open; 6,079 in release 1.3) | 14 by the layout ECO over the base |
 
-Release 1.2 against release 1.3 at both grades (`runs/make_signoff_5.rst`,
-`runs/grade_935_1.rst`; release 1.2 from its own record and, at 1,069 ps,
-from the sign-off timing group and the power and IR checks run on a build of
-its sources):
+Release 1.3 against release 1.4 (release 1.3 from `runs/make_signoff_5.rst`):
 
-| figure | release 1.2, 850 / 935 MHz | release 1.3, 850 / 935 MHz |
+| figure | release 1.3, 850 / 935 MHz | release 1.4, 850 / 935 MHz |
 |---|---|---|
-| setup at SS: slice, top, flat | +50.3 / -28.2, +45.2 / -61.8, +44.6 / -62.4 ps | +105.9 / +63.9, +124.5 / +17.5, +118.4 / +11.4 ps |
-| hold at FF: slice, top, flat | +5.2, +11.9, +10.6 ps | +7.3, +8.5, +6.9 ps |
-| cells by threshold, slice | RVT 91.9%, LVT 8.1%, SLVT 0% | RVT 81.4%, LVT 13.1%, SLVT 5.4% |
-| cells by threshold, top | RVT 92.5%, LVT 7.5%, SLVT 0% | RVT 88.0%, LVT 8.9%, SLVT 3.2% |
-| cells added by layout: slice, top | 1,125, 6,443 | 1,269, 6,079 |
-| power at SS, slice | 33.5 / 36.8 mW, leakage 0.68 mW | 33.6 / 36.9 mW, leakage 0.73 mW |
-| power at SS, top's own | 5.29 / 5.82 mW, leakage 0.064 mW | 5.25 / 5.77 mW, leakage 0.115 mW |
-| static IR drop: slice, top | 0.657% / 0.722%, 1.550% / not run | 0.657% / 0.722%, 1.557% / 1.711% |
-| flat skew at SS, TT, FF | 50.7, 54.0, 54.5 ps | 37.5, 46.3, 54.8 ps |
+| setup at SS: slice, top, flat | +105.9 / +63.9, +124.5 / +17.5, +118.4 / +11.4 ps | +118.8 / +76.8, +162.2 / +55.2, +160.7 / +53.7 ps |
+| hold at FF: slice, top, flat | +7.3, +8.5, +6.9 ps | +14.7, +6.8, +2.3 ps |
+| placed utilization of the slice | 53.34% | 53.43%, spares included |
+| cells added by layout at the top | 6,079 (hold repair 944) | 5,570 without spares (hold repair 559) |
+| global routing of the top | 65 over on 65 edges | 861 over on 599 edges |
+| power at SS, slice | 33.6 / 36.9 mW, leakage 0.734 mW | 33.6 / 37.0 mW, leakage 0.730 mW |
+| power at SS, top's own | 5.25 / 5.77 mW, leakage 0.115 mW | 5.44 mW at 850, leakage 0.146 mW |
+| static IR drop: slice, top | 0.657% / 0.722%, 1.557% / 1.711% | 0.657% / 0.722%, 1.558% / 1.711% |
+| flat skew at SS, TT, FF | 37.5, 46.3, 54.8 ps | 46.7, 40.8, 41.0 ps |
+| ECO slice: added, moved | 146, 49 | 147, 54 |
 
 The requirements estimated about 22,000 cells a slice and 14,000 at the top
-(146,000 placed). The design synthesizes to 12,513 and 15,918 at
+(146,000 placed). The design synthesizes to 12,513 and 15,936 at
 `NCAND = 16`, and a larger `NCAND` would need six state banks a slice (42
 SRAMs against the required 30) and break the ECO's cell bound
 (`runs/ncand.rst`). The planned size is therefore the measured one, about
@@ -128,73 +128,74 @@ padded.
 
 ## Open items
 
-The two open layout goals; neither is a target of the specification. Each
-stands in `signoff/pending` with its figure and cause, and `make top-goals`
-judges them on the built top.
+The open rows of `signoff/pending` are listed under **Status** above, with
+their figures. Their causes, as far as they are known:
 
-- `cre_top_cells_added`: layout adds 6,079 cells to the top's 15,918
-  synthesized ones, against a goal of at most 5,500 (6,443 in release 1.2,
-  8,743 in release 1.1). About 4,400 repeaters sit on nets that cross the
-  die by plan: the reduction's wide selects, the init engine's broadcast to
-  the six slices, and the slices' log and totals outputs. Hold needs one cell
-  on each of about 700 ends, most behind the stream inputs, whose minimum
-  delay counts from the registers' mean clock arrival, and behind the slice
-  outputs. Keeping no buffers from timing-driven placement gave 5,758 added,
-  but global routing then ended 1,306 tracks over (`runs/top_cells_1.rst`).
-- `cre_top_routing`: global routing of the top ends 65 tracks over the
-  adjusted capacity (the capacity less what the flow keeps for detailed
-  routing) on 65 gcell edges, one track each, all with free tracks (20 in
-  release 1.2, 2 in release 1.1). The first route of the placed top is 55
-  over on 55 edges; the top closed at 935 MHz carries more repair on its
-  long nets. Detailed routing closes with no violation
-  (`runs/grade_935_1.rst`, `runs/top_route_5.rst`).
+- The equivalence check's undecided spare flops: the clock gate of
+  `clk_lite` is taken as their enable, so each next state is the flop's own
+  value, which no register of the reference pairs with; the `clk` spare
+  flops, whose next state is the tied 0, are decided. A longer patience left
+  the same 8 undecided (`runs/release_14_1.rst`).
+- Cells added at the top: setup repair and rebuffering (3,191 and 557
+  remapped), slew and load buffers (795), hold repair (559), port buffers
+  (446) and long-wire buffers (313) on the nets that cross the die by plan.
+  Release 1.4's top adds 509 fewer than release 1.3's, mostly in hold repair.
+- Global routing of the top: 861 tracks over on 599 gcell edges, against
+  65 in release 1.3. Release 1.4 adds the spare clusters to the bands and a
+  new slice view; the rise was not traced to either.
+- Flat hold at FF: the worst end is a port-to-top path (+2.3 ps, +1.6 ps in
+  the ECO revision), and the top's hold repair added 559 cells against 944 in
+  release 1.3.
 
 Cells that layout adds to the top, by the step that named them
 (`flow/scripts/cell_growth.py`; release 1.1 from its closing run, release
 1.2 from `make top-final` on 943a59e, release 1.3 from the clean run of
-165a75a):
+165a75a, release 1.4 from the clean run of 6ea3c0f, spare cells left out):
 
-| step | release 1.1 | release 1.2 | release 1.3 |
-|---|---|---|---|
-| setup repair, rebuffering | 4,596 | 3,538 | 3,373 |
-| hold repair | 1,099 | 944 | 944 |
-| slew and load buffering | 2,016 | 848 | 677 |
-| port buffers | 451 | 456 | 453 |
-| long-wire buffering | 333 | 379 | 386 |
-| clock tree | 172 | 215 | 145 |
-| setup repair, logic remapped | 501 | 204 | 689 |
-| tie cells and scan port buffers | 46 | 46 | 46 |
-| removed by repair | -471 | -187 | -634 |
-| placed cells | 24,718 | 22,418 | 21,997 |
-| added (placed less synthesized) | 8,743 | 6,443 | 6,079 |
+| step | release 1.1 | release 1.2 | release 1.3 | release 1.4 |
+|---|---|---|---|---|
+| setup repair, rebuffering | 4,596 | 3,538 | 3,373 | 3,191 |
+| hold repair | 1,099 | 944 | 944 | 559 |
+| slew and load buffering | 2,016 | 848 | 677 | 795 |
+| port buffers | 451 | 456 | 453 | 446 |
+| long-wire buffering | 333 | 379 | 386 | 313 |
+| clock tree | 172 | 215 | 145 | 146 |
+| setup repair, logic remapped | 501 | 204 | 689 | 557 |
+| tie cells and scan port buffers | 46 | 46 | 46 | 46 |
+| removed by repair | -471 | -187 | -634 | -483 |
+| placed cells, spares left out | 24,718 | 22,418 | 21,997 | 21,506 |
+| added (placed less synthesized) | 8,743 | 6,443 | 6,079 | 5,570 |
 
 Weaknesses seen and not closed:
 
-- The 935 MHz grade closes with +17.5 ps of setup at the top and +11.4 ps
-  flat at SS, on the stream ports and in the reduction and log merge, and
-  the ECO revision's top keeps the same. A later functional change at the top
-  has little room in that grade; the slice keeps +63.9 ps.
-- The flat skew at FF stays at 54.8 ps (54.5 in release 1.2); the slice clock
-  pins are balanced at SS only, and FF was not traced. At SS it fell from
-  50.7 to 37.5 ps.
-- The slice clock pins are balanced on the flow's own extraction; flat
-  timing on the sign-off extraction read the same pins up to 10 ps apart in
-  a trial (`runs/grade_935_1.rst`, trial 3).
-- Fill: the platform adds LVT and SLVT fill and decap cells when those
-  thresholds are in use, so a slice holds 784 SLVT fill and decap cells. Their
-  leakage was not separated from the cells'; restricting the fill to RVT was
-  not tried.
-- Leakage rose with the threshold swaps: 0.677 to 0.734 mW a slice and 0.064
-  to 0.115 mW for the top's own cells at SS; the top's own power at 850 MHz
-  fell from 5.29 to 5.25 mW.
-- The top's worst setup paths run inside the reduction and the log merge,
-  whose selects fan out across the north band or climb from the south band;
-  their slack follows placement (`runs/top_route_5.rst`,
-  `runs/top_cells_1.rst`).
+- The metal fix changed shapes on every routing layer from M2 to M7 and
+  every via layer from V1 to V6, 12 masks, since the router took the
+  changed nets and some of their neighbours up to M7. A fix held to fewer
+  layers would need the router limited to them, which was not tried.
+- The metal fix reads only nets that registers, pins and macros drive, so
+  it rebuilds the address decodes from the registers with 76 spare gates
+  where the synthesized patch needed 49 cells. A first trial that reused
+  base gates' nets loaded weak base inverters over long wires and missed
+  setup by 206 ps on existing read paths (`runs/release_14_1.rst`).
+- A slice holds seven clusters, about six gates and two flops a site; a
+  fix of more than about 20 gates in a slice needs a placement ECO.
+- A cell that the metal fix replaces (`eco_revision_join_0`, an OR2) stays
+  in place with its output open and its inputs on their nets.
+- Hold of the metal fix's new registers is estimated on placement before
+  routing, with 10 ps of room over the flow's margin; the routed figure is
+  the sign-off's.
+- The flat skew at SS rose from 37.5 to 46.7 ps; the slice clock pins are
+  balanced on the flow's own extraction, which differed from the sign-off's
+  by up to 10 ps on the pins in a trial (`runs/grade_935_1.rst`, trial 3).
+- Fill and decap cells: the platform adds LVT and SLVT fill and decap cells
+  when those thresholds are in use. The sign-off power run's instance report
+  (`power/instances.tsv` of a slice run) lists every fill and decap cell at
+  0 mW of leakage, because the kit's Liberty has no such cells, so their
+  leakage is not counted at all; it is not separated or estimated.
+- Leakage at SS: slice 0.730 mW, the top's own cells 0.146 mW with the
+  spare cells (0.115 mW in release 1.3).
 - The 546 hold buffers of the release 1.0 record were not reproduced by
   rebuilding its sources (1,060); the cause is not found.
-- The slice's own hold margin at FF is +7.3 ps (release 1.2: +5.2 ps); flat
-  hold with the slices keeps +6.9 ps (+6.0 ps in the ECO revision).
 - The output-register rule of the slice's floorplan check allows 36 um, a
   third of the slice's height; `init_req` stands 32.8 um from its pin
   (`runs/slice_pins_1.rst`).
@@ -207,23 +208,23 @@ Weaknesses seen and not closed:
 - Three top mutants survive that no test reaches (`runs/mutants_2.rst`).
 - Paths, power and drop through the SRAMs rest on their typical-only
   Liberty and the specification's macro power, so they are estimates.
+- Crosstalk delay and noise, electromigration and dynamic voltage drop were
+  not analysed; the integration notes say what stands in for each.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's
-self-checks, checks that the generated cases match the model and that the
-935 MHz design descriptions match their generator, runs the sign-off
-command's lock, design, bench, coverage and mutant checks at both levels, the
-lock on the 935 MHz configurations, and its lock, design and bench checks on
-the ECO revision, takes the slice through global placement with its
-constraint and floorplan checks, proves that netlist equal to the RTL, and
-runs the early sign-off of both levels in both grades, the four-state reset
-check, the saturation unit tests and the scan shift of every chain. It ends
-with a line `N passed, N failed`. From a fresh clone of 99b5871 with an
-empty `HOME`, `.ci/run` printed `14 passed, 0 failed` in 22 minutes 53
-seconds. A clone of b833e60 before it had failed `function-935`, which then
-judged only the lock and so nothing where no locked copy sits beside the
-checkout; 99b5871 adds the design check there.
+The test command is `make ci`, which `.ci/run` calls. It runs two groups
+side by side, each ending with a line `N passed, N failed`. The source group
+runs the model's self-checks, checks that the generated cases match the
+model and that the 935 MHz design descriptions match their generator, the
+four-state reset check of the base and metal revisions, the saturation unit
+tests, the sign-off command's lock, design, bench, coverage and mutant
+checks at both levels, the lock and design checks of the 935 MHz
+configurations, and the lock, design and bench checks of the ECO and metal
+revisions. The layout group takes the slice through global placement with
+its constraint, floorplan and spare checks, proves that netlist equal to
+the RTL, runs the early sign-off of both levels in both grades and the
+top's spare check, and shifts patterns through every scan chain. The CI run of release 1.4 is recorded in `runs/release_14_1.rst`.
 
 | target | what it does |
 |---|---|
@@ -233,9 +234,13 @@ checkout; 99b5871 adds the design check there.
 | `make slice-views` | the slice's LEF and Liberty views for the top |
 | `make eco-src`, `make eco-synth` | the ECO patch on a copy of the sources, and its synthesis |
 | `make eco-slice`, `make eco-top` | the layout ECO on the routed base databases |
-| `make signoff` | both revisions of every level from the sources, the eight whole sign-off runs (both grades side by side) and the own checks of each grade; `SIGNOFF_OPTIONS=--record` records the figures after a layout change |
-| `make views` | hand-off views of both revisions in `build/handoff/`, with the function SDC of each grade |
-| `make release` | the sign-off command's release bars on the built layouts of both revisions, levels and grades, after `make signoff` |
+| `make metal-src`, `make metal-top-synth`, `make metal-spare-synth` | the metal patch after the ECO's on a copy of the sources, its synthesis, and its synthesis in spare cell kinds |
+| `make metal-top` | the metal fix on the ECO revision's routed top: spare mapping, rewiring, routing of the changed nets, and the report of spares used and layers changed |
+| `make slice-check`, `make top-check` | constraint, floorplan and spare checks of a placed level |
+| `make top-layout-equiv`, `make eco-top-layout-equiv`, `make metal-top-layout-equiv` | the routed top of each revision proved against its synthesized netlist |
+| `make signoff` | all three revisions of every level from the sources, the ten whole sign-off runs (both grades side by side) and the own checks of each revision and grade; `SIGNOFF_OPTIONS=--record` records the figures after a layout change |
+| `make views` | hand-off views of all three revisions in `build/handoff/`, with the function SDC of each grade |
+| `make release` | the sign-off command's release bars on the built layouts of every revision, level and grade, after `make signoff` |
 | `make designs`, `make designs-check` | writes the 935 MHz design descriptions from the 850 MHz ones, and checks the committed ones |
 | `make grade-paths-slice`, `make grade-paths-top` | setup at SS by path class at `GRADE_PERIOD`, each class's worst path split into cells, wires, SRAM and clock |
 | `make xcheck` | four-state reset simulation: no control output unknown after reset |
@@ -265,12 +270,12 @@ equivalence use the team's tools, whose versions and steps are listed in
 |---|---|
 | `doc/` | specification (`spec.rst`), interface, review table, integration notes |
 | `rtl/` | SystemVerilog of both levels, one module a file |
-| `eco/` | the ECO revision's patch and its scripts |
+| `eco/` | the ECO and metal revisions' patches and their scripts |
 | `macros/` | simulation models of the register file and the log RAM |
 | `model/` | reference model, the standard's tables, case generator |
 | `tb/`, `tests/` | top-level testbench, its generated cases, unit and scan tests |
 | `constraints/` | SDC by level and mode |
-| `flow/` | flow settings, floorplan, power grid, scan, placement, ECO scripts |
+| `flow/` | flow settings, floorplan, power grid, scan, spare cells, placement, ECO and metal-fix scripts |
 | `signoff/` | sign-off configurations, variant files and the locked limits |
 | `runs/` | run table and records |
 | `tools/` | everything that names the team's tools |

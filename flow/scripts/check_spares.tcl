@@ -338,8 +338,9 @@ item [expr {![llength $unenabled]}] \
   "[llength $unenabled] of [llength $flops] spare flops with SE off scan_en through buffers and inverter pairs[listed $unenabled]"
 
 # Scan chains: each walked from its scan_in port, through SI to QN, to a
-# scan_out port. The next scan input after a net is an SI pin on it, one
-# behind buffers and inverters of a repair, or else the chain's output port.
+# scan_out port or a slice's scan input. The next scan input after a net is
+# an SI pin on it, one behind up to 16 buffers and inverters of a repair (the
+# placed top has links deeper than four), or else the chain's output port.
 proc chain_step {net depth} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
@@ -349,6 +350,13 @@ proc chain_step {net depth} {
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
       return [list port [$bterm getName]]
+    }
+  }
+  # A top chain may run on into a slice, whose own run checks the rest
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]
+        && [string match scan_in* [[$iterm getMTerm] getName]]} {
+      return [list port "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
   }
   if {$depth > 0} {
@@ -374,7 +382,7 @@ foreach bterm [$block getBTerms] {
   set chain {}
   set end ""
   while {$net ne "NULL" && [llength $chain] <= $limit} {
-    lassign [chain_step $net 4] kind object
+    lassign [chain_step $net 16] kind object
     if {$kind ne "flop"} {
       if {$kind eq "port"} {
         set end $object

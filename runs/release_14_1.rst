@@ -218,7 +218,25 @@ What was not run or stays open
 - The first own-check run of 6ea3c0f failed ``top-goals`` on the flat hold
   goal, which had no pending row then; the rows of a57da3f list it.
 - ``metal-top-layout-equiv`` ended INCONCLUSIVE; its cause was not traced.
-- ``make views`` was not run on this build, so the hand-off views of the
-  three revisions were not written.
-- CI's timing with the two groups side by side is in the README.
+- The own-check ``top-goals`` of the base ran in 6ea3c0f, before the hold
+  goal had its row; it was not run again.
+
+After the metal runs, ``make views`` in the same checkout (d79a038) wrote
+the hand-off views of the base, ECO and metal revisions, each level with
+GDS, DEF, LEF, Liberty of three corners, netlist, SPEF, ``func_850.sdc``,
+``func_935.sdc`` and ``shift.sdc`` (19:25 to 19:26).
+
+CI
+==
+
+``.ci/run`` from a fresh clone of d79a038 with an empty ``HOME``: the
+source group passed 11 of 11 and the layout group 5 of 6 in 804 s;
+``top-check`` failed with 4 of 46 spare flops on no chain
+(``spare_north_5`` and ``spare_north_6``). Those flops are chained (the
+scan shift of the routed top passes), but one link of their chain in the
+placed top runs through more than four repair buffers, where the check's
+walk stopped. Commit 4edd76c walks up to 16. ``.ci/run`` from a fresh clone
+of 4edd76c with an empty ``HOME``: 11 passed, 0 failed and 6 passed, 0
+failed, in 752 s, while ``make views`` ran in the other checkout for its
+first minute.
 

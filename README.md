@@ -50,7 +50,9 @@ Open in `signoff/pending`, with figures and causes:
 The last three are layout goals of release jobs, not targets of the
 specification. `make release` was run on the slices only (see below); the
 top's release bars cannot pass while the tool rows stand, since the release
-bars allow nothing open. Release 1.3 was built from 165a75a, release 1.2
+bars allow nothing open. `make views` then wrote the hand-off views of all
+three revisions on the same build (GDS, DEF, LEF, Liberty of three corners,
+netlist, SPEF, `func_850.sdc`, `func_935.sdc` and `shift.sdc` per level). Release 1.3 was built from 165a75a, release 1.2
 from ede5efb, release 1.1 from 79ee274 and release 1.0 from 43482e5. The
 base RTL is that of commit 67496fb; the ECO and metal revisions are the
 patches in `eco/`. Commits after 6ea3c0f change documents, run records, the
@@ -224,7 +226,12 @@ configurations, and the lock, design and bench checks of the ECO and metal
 revisions. The layout group takes the slice through global placement with
 its constraint, floorplan and spare checks, proves that netlist equal to
 the RTL, runs the early sign-off of both levels in both grades and the
-top's spare check, and shifts patterns through every scan chain. The CI run of release 1.4 is recorded in `runs/release_14_1.rst`.
+top's spare check, and shifts patterns through every scan chain. From a fresh clone of 4edd76c with an empty `HOME`, `.ci/run` printed `11
+passed, 0 failed` and `6 passed, 0 failed` in 12 minutes 32 seconds (run
+while `make views` was writing in another checkout). A clone of d79a038
+before it had failed `top-check` on a scan link deeper than its chain walk
+followed, in 13 minutes 24 seconds; 4edd76c deepens the walk
+(`runs/release_14_1.rst`).
 
 | target | what it does |
 |---|---|

@@ -20,26 +20,30 @@ and the behaviour in *antakya-cre block specification*.
 Sign-off status
 ===============
 
-Release 1.3 (build sources of commit 165a75a) is signed off at the
-specification's targets in both speed grades: one ``make signoff`` from a
-clean checkout of that commit gave SIGNOFF PASS for ``cre_slice`` and
-``cre_top`` at 850 MHz and at 935 MHz, in both revisions, on the same
-layouts, and every own check of the targets that the sign-off command does
-not measure passed in that run at both grades (flat timing, flat clock
-insertion delay and skew, scan shift through every chain, the four-state
-simulation and the size and floorplan targets). The project's record of the
-run is *make signoff from a clean checkout, release 1.3*.
+Release 1.4 is built from commit 6ea3c0f, with the metal revision's fix
+from d79a038. In one ``make signoff`` from a clean checkout, the slice
+passed SIGNOFF PASS in the base and ECO revisions at 850 MHz and 935 MHz,
+and its release bars passed. The top passed every check of the sign-off
+command in all three revisions and both grades but one item of the
+equivalence check. That check leaves the top's unused ``clk_lite`` spare
+flops undecided, which the project takes as a limit of the check and lists
+as a tool row, so the top reads SIGNOFF OPEN and is not signed off. The
+project's own proof of the routed base and ECO tops against their
+synthesis passes; for the metal top it ended inconclusive. The project's
+record of the run is *Release 1.4: spare cells in the base layers and the
+metal revision*.
 
-Two layout goals of release jobs stay open, with their figures from the same
-build. Neither is a target of the specification, and neither changes what
+Three layout goals of release jobs stay open, with their figures from the
+same build. None is a target of the specification, and none changes what
 the chip sees:
 
-* The top's global routing ends 65 tracks over its adjusted capacity on 65
-  gcell edges. The adjusted capacity is the flow's own reservation for the
-  detailed router; detailed routing has no violation, and the routing, DRC
+* The top's global routing ends 861 tracks over its adjusted capacity on
+  599 gcell edges. Detailed routing has no violation, and the routing, DRC
   and LVS checks pass (the kit has no antenna rules).
-* Layout adds 6,079 cells to the top against a goal of at most 5,500 that
-  the area recovery set for itself.
+* Layout adds 5,570 cells to the top, spare cells left out, against a goal
+  of at most 5,500 that the area recovery set for itself.
+* Flat hold at FF is +2.3 ps in the base and +1.6 ps in the ECO and metal
+  revisions, against a goal of 5 ps; the specification's target is 0 ps.
 
 Clocks and reset
 ================

@@ -56,8 +56,9 @@ netlist, SPEF, `func_850.sdc`, `func_935.sdc` and `shift.sdc` per level). Releas
 from ede5efb, release 1.1 from 79ee274 and release 1.0 from 43482e5. The
 base RTL is that of commit 67496fb; the ECO and metal revisions are the
 patches in `eco/`. Commits after 6ea3c0f change documents, run records, the
-recorded figures, the pending rows and the own checks (`top-layout-equiv`);
-none changes a layout.
+recorded figures, the pending rows and the own checks (`top-layout-equiv`,
+the spare check's chain walk); d79a038 also changes the metal fix, whose
+layout was built again from it, and no base or ECO layout.
 
 ## Targets and results
 

@@ -125,10 +125,18 @@ metal-top: $(METAL_TOP_OUTPUTS) $(METAL_LAYOUT_TOP)/final.gds $(METAL_WORK)/cre_
 	cat $(METAL_LAYOUT_TOP)/reports/metal_layers.txt
 	head -2 $(METAL_LAYOUT_TOP_REPORTS)/6_final_top_timing.rpt
 
+# The fix's report, with the pairs of new registers and spare flops, comes
+# with its database
+$(METAL_LAYOUT_TOP_REPORTS)/metal_patch.txt: $(METAL_LAYOUT_TOP_RESULTS)/6_1_fill.odb ;
+
 # The metal top's netlist proved against the patched netlist of synthesis,
-# with the slices compared at their pins and the test inputs held at 0
-$(METAL_LAYOUT_TOP)/equiv.v: $(METAL_LAYOUT_TOP)/final.odb flow/scripts/write_netlist.tcl
-	NETLIST_ODB=$< NETLIST_FILE=$@ $(LAYOUT_RUN) flow/scripts/write_netlist.tcl > $@.log 2>&1 \
+# with the slices compared at their pins and the test inputs held at 0. The
+# proof's copy of the netlist names the spare flops of new registers after
+# them (write_netlist.tcl).
+
+$(METAL_LAYOUT_TOP)/equiv.v: $(METAL_LAYOUT_TOP)/final.odb $(METAL_LAYOUT_TOP_REPORTS)/metal_patch.txt \
+  flow/scripts/write_netlist.tcl
+	NETLIST_ODB=$< NETLIST_FILE=$@ NETLIST_PAIRS=$(METAL_LAYOUT_TOP_REPORTS)/metal_patch.txt $(LAYOUT_RUN) flow/scripts/write_netlist.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
 
 .PHONY: metal-top-layout-equiv metal-scan-shift

@@ -1,4 +1,25 @@
 # Timing repair after the tree, at both corners
+
+# Spare flops on the leaf net of the nearest register of their clock net,
+# as top_cts.tcl recorded them before the tree
+set block [ord::get_db_block]
+dict for {spare net_name} $::spare_flop_clocks {
+  set inst [$block findInst $spare]
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach name [dict get $::spare_clock_registers $net_name] {
+    lassign [[$block findInst $name] getLocation] rx ry
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  set leaf [[[$block findInst $best] findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $leaf
+  puts [format "spare flop %s on %s (%s, %.1f um away)" $spare [$leaf getName] $best \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
 # The port budgets count from the mean clock arrival at the registers, which
 # only exists once the tree is built. SDC_FILE is unset by this stage, so the
 # constraints come in under TOP_SDC.

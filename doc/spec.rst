@@ -994,9 +994,13 @@ global placement. It finds the regions from the floorplan, that is from the
 pin faces of the macros, the pin faces of the block and, at the top, the
 bands beside the slice rows.
 
-Spare flops hang on their region's clock net before the clock tree is
-built, so the tree builder takes them as sinks and clocks each from its
-nearest leaf. Their ``SE`` is on ``scan_en``, and the scan stitch chains them
+Spare flops hang on their region's clock net when they are placed. In a
+slice the tree builder takes them as sinks and clocks each from its nearest
+leaf. At the top they leave the clock net while the tree is built and then
+join the leaf net of the nearest register of the same clock net: taken as
+sinks of their own, the clusters in the bands north and south of the slices
+drew two tree branches across the slices on M7, where the routing over a
+slice has only one or two tracks a gcell. Their ``SE`` is on ``scan_en``, and the scan stitch chains them
 like every other flop, so only their ``D`` is tied. A metal fix therefore
 changes no clock tree cell, place or sink and no chain, and rewires only
 ``D`` and the functional loads. Spare gates and tie cells are marked

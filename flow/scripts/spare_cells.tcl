@@ -3,8 +3,9 @@
 # regions come from the floorplan's objects: macro faces, pin faces and the
 # bands between the slices at the top. Every gate input and every flop's D is
 # tied through the cluster's own tie cells and no functional output is
-# connected. Spare flops sit on their region's clock net before the tree is
-# built, so the tree builder hangs them on the nearest leaf, and the scan
+# connected. Spare flops sit on their region's clock net; in a slice the tree
+# builder hangs them on the nearest leaf, and at the top they join the leaf of
+# the nearest register after the tree is built (top_cts.tcl). The scan
 # stitch chains them like every other flop.
 
 # The flow sources this file inside a procedure

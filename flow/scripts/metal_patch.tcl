@@ -389,6 +389,68 @@ while {1} {
   if {!$found} break
 }
 
+# Loads on weak base nets
+# A spare input that joins a net of the base adds its wire to that net's
+# driver. Where the net's worst slew on the placement's estimate comes within
+# 30 percent of its limit (the ECO's operand margin: the estimate reads such
+# wires low) and a buffer of the base repeats the net, the spare input takes
+# that buffer's output, which carries the same value; the nearest such buffer
+# serves. The equivalence proofs check the result like any other rewiring.
+estimate_parasitics -placement
+set slew_margin_percent 30
+proc worst_slew_ratio {net_name} {
+  with_output_to_variable slew_report { report_check_types -max_slew -net $net_name }
+  set ratio ""
+  foreach line [split $slew_report "\n"] {
+    if {[regexp {^\S+\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+\s+\((MET|VIOLATED)\)} $line -> limit slew]} {
+      if {$limit > 0 && ($ratio eq "" || $slew / $limit > $ratio)} {
+        set ratio [expr {$slew / $limit}]
+      }
+    }
+  }
+  if {$ratio eq ""} {
+    utl::error FLW 996 "loads on weak base nets: no slew check read for net $net_name"
+  }
+  return $ratio
+}
+set repeated {}
+foreach name [dict keys $chosen] {
+  set spare [dict get $chosen $name]
+  foreach iterm [$spare getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} continue
+    if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match spare_* [[$driver getInst] getName]]} continue
+    set ratio [worst_slew_ratio [$net getName]]
+    if {$ratio <= 1.0 - $slew_margin_percent / 100.0} continue
+    set buffers {}
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || [string match spare_* [$inst getName]]} continue
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      lappend buffers $inst
+    }
+    if {![llength $buffers]} {
+      lappend repeated [format "%s/%s on %s: %.0f%% of its slew limit, no buffer repeats it" \
+        [$spare getName] [[$iterm getMTerm] getName] [$net getName] [expr {100.0 * $ratio}]]
+      continue
+    }
+    lassign [nearest $buffers [centre_of $spare]] buffer distance
+    set output [[$buffer findITerm Y] getNet]
+    lappend repeated [format "%s/%s on %s: %.0f%% of its slew limit, takes %s from %s, %.1f um away" \
+      [$spare getName] [[$iterm getMTerm] getName] [$net getName] [expr {100.0 * $ratio}] \
+      [$output getName] [$buffer getName] [expr {$distance / double($dbu)}]]
+    reconnect $iterm [$output getName]
+    touch $output
+  }
+}
+foreach line $repeated {
+  puts "loads on weak base nets: $line"
+}
+
 # Hold of the new registers
 # A new register fed from the pins or over a short path can miss hold at the
 # fast corner, and the fix can add no hold cell. The free spare buffers
@@ -462,6 +524,10 @@ foreach line $used {
 }
 puts $report "hold of the new registers"
 foreach line $hold_lines {
+  puts $report "  $line"
+}
+puts $report "loads on weak base nets [llength $repeated]"
+foreach line $repeated {
   puts $report "  $line"
 }
 puts $report "cells left idle [llength $idle]"

@@ -20,30 +20,32 @@ and the behaviour in *antakya-cre block specification*.
 Sign-off status
 ===============
 
-Release 1.4 is built from commit 6ea3c0f, with the metal revision's fix
-from d79a038. In one ``make signoff`` from a clean checkout, the slice
-passed SIGNOFF PASS in the base and ECO revisions at 850 MHz and 935 MHz,
-and its release bars passed. The top passed every check of the sign-off
+Release 1.4 is built from commit f903838. In its ``make signoff`` from a
+clean checkout (the ECO and metal tops' steps run again in the same checkout
+after the disk filled), the slice passed SIGNOFF PASS in the base and ECO
+revisions at 850 MHz and 935 MHz. The top passed every check of the sign-off
 command in all three revisions and both grades but one item of the
 equivalence check. That check leaves the top's unused ``clk_lite`` spare
 flops undecided, which the project takes as a limit of the check and lists
 as a tool row, so the top reads SIGNOFF OPEN and is not signed off. The
-project's own proof of the routed base and ECO tops against their
-synthesis passes; for the metal top it ended inconclusive. The project's
-record of the run is *Release 1.4: spare cells in the base layers and the
-metal revision*.
+project's own proof of each revision's routed top against its synthesis
+passes. The project's records of the release are *Release 1.4: spare cells
+in the base layers and the metal revision* (the first build, from 6ea3c0f)
+and *Release 1.4, second build: spare flops after the tree, ECO and metal*.
 
-Three layout goals of release jobs stay open, with their figures from the
-same build. None is a target of the specification, and none changes what
-the chip sees:
+Two layout goals of release jobs stay open, with their figures from the
+same build. Neither is a target of the specification, and neither changes
+what the chip sees:
 
-* The top's global routing ends 861 tracks over its adjusted capacity on
-  599 gcell edges. Detailed routing has no violation, and the routing, DRC
-  and LVS checks pass (the kit has no antenna rules).
-* Layout adds 5,570 cells to the top, spare cells left out, against a goal
+* The top's global routing ends 254 tracks over its adjusted capacity on
+  195 gcell edges, where the channel between the slice rows meets the
+  western column gap. Detailed routing has no violation, and the routing,
+  DRC and LVS checks pass (the kit has no antenna rules).
+* Layout adds 6,219 cells to the top, spare cells left out, against a goal
   of at most 5,500 that the area recovery set for itself.
-* Flat hold at FF is +2.3 ps in the base and +1.6 ps in the ECO and metal
-  revisions, against a goal of 5 ps; the specification's target is 0 ps.
+
+Flat hold at FF is +9.4 ps in the base and ECO revisions (the goal of the
+release jobs is 5 ps, the specification's target 0 ps).
 
 Clocks and reset
 ================

@@ -1078,8 +1078,11 @@ top then maps each new gate onto the nearest free spare of its kind and
 each new register onto the nearest free spare flop of its clock, working
 back from the changed points. A new register whose hold estimate falls
 short of the flow's margin plus 10 ps gets free spare buffers in front of
-its ``D``, since the fix can add no hold cell. A cell that the fix replaces
-stays in place with its output open. Only the changed nets are routed again.
+its ``D``, since the fix can add no hold cell. A spare input that joins a
+net of the base whose slew on the placement's estimate comes within 30% of
+its limit takes the output of a base buffer that repeats that net, where
+there is one, so that the weak driver gains no long load. A cell that the
+fix replaces stays in place with its output open. Only the changed nets are routed again.
 No cell is added, removed, resized or moved, and the fill stays. The slices are those of the ECO revision, with the same
 GDS. If the spares in reach cannot hold a change, its logic is rewritten to
 share cells, since a change to the base layers is not allowed. The run

@@ -16,80 +16,99 @@ for such fixes. Each layout is signed off in two speed grades, 850 MHz and
 
 <img src="doc/images/cre_top_plan.png" alt="top plan: six slices in two rows, the top's cells in the south band, the channel and the north band, slice pins on their edges" width="480">
 
-**Status.** Release 1.4 is built from commit 6ea3c0f. One `make signoff
-SIGNOFF_OPTIONS=--record` from a clean checkout of 6ea3c0f, on an empty
-build folder, ran the ten whole sign-off runs (`runs/release_14_1.rst`).
-The four slice runs, `cre_slice` and `cre_slice_935` in the base and ECO
-revisions, gave SIGNOFF PASS. The four top runs of the base and ECO
-revisions, `cre_top` and `cre_top_935`, passed every check but one and ended
-SIGNOFF FAIL on the equivalence check alone: it leaves 8 of the top's 12
-`clk_lite` spare flops undecided. Those flops exist only in the layout, their
+**Status.** Release 1.4 is built from commit f903838. One `make signoff
+SIGNOFF_OPTIONS=--record` from a clean checkout of f903838, on an empty
+build folder, built every layout and ran the sign-off and own checks of the
+base revision and the ECO slice; the disk of the machine filled during the
+ECO top's runs, which crashed, and those runs and every later step (ECO top,
+metal top, their own checks) were run again in the same checkout with
+`scripts/run_steps.sh` after the ECO top's layout folder was cleared
+(`runs/release_14_2.rst`). The slice runs, `cre_slice` and `cre_slice_935`
+in the base and ECO revisions, gave SIGNOFF PASS. The six top runs,
+`cre_top` and `cre_top_935` in the base, ECO and metal revisions, passed
+every check but one and read SIGNOFF OPEN: the equivalence check leaves 8 of
+the top's 12 `clk_lite` spare flops undecided (7 in the metal revision,
+whose fix uses three of them). Those flops exist only in the layout, their
 `D` is tied and only the scan chain reads them, so we take this as a limit
-of the check. It stands in `signoff/pending` as a row that begins with
-"tool:", so a run of the current commit reads SIGNOFF OPEN for the top,
-which is not signed off. Our own proof of each revision's routed top
-against its synthesized netlist stands in and passes (`make
-top-layout-equiv`, `eco-top-layout-equiv`, `metal-top-layout-equiv`), and
-it fails on a netlist with one gate changed. The own checks of the base and ECO revisions passed in both grades but one: `top-goals` failed on the flat hold goal, which had no pending row in 6ea3c0f (the rows of a57da3f list it).
+of the check; it stands in `signoff/pending` as two rows that begin with
+"tool:", and a run of the check alone with the same signoff 1.6d on
+2026-12-24 left the same flops undecided. The top is therefore not signed
+off. Our own proof of each revision's routed top against its synthesized
+netlist stands in and passes (`make top-layout-equiv`,
+`eco-top-layout-equiv`, `metal-top-layout-equiv`), and it fails on a netlist
+with one gate changed and, for the metal top, on a netlist with two of the
+fix's register pairs swapped. Every own check of every revision and grade
+passed, `top-goals` included.
 
-The metal revision was built and signed off in the same checkout from commit d79a038, after the first metal runs of 6ea3c0f had failed on a missing reference netlist and on slew at SS (`runs/release_14_1.rst`); the ECO layouts that d79a038 rebuilt were identical by hash to those that the ECO runs had read. Its two runs read SIGNOFF OPEN with 28 checks passed and the equivalence item of the tool rows open (7 spare flops undecided); frozen (base layers, ports, pins, pin order, outline, clock tree), DRC, LVS, routing, slack and electrical pass. The fix uses 79 spare cells (76 gates and 3 flops), adds, removes, resizes and moves no cell, and changes shapes on 12 layers, M2 to M7 and V1 to V6. Its own checks passed (scan shift of all 30 chains, four-state check, bench results equal to the ECO revision's in every run, flat timing and clock in both grades, `make targets`) but one: our own proof of the metal top, `metal-top-layout-equiv`, ended INCONCLUSIVE (exit 2), so nothing of ours stands in for the sign-off's equivalence there; the sign-off's own equivalence check paired and proved every register but the 7 spare flops. `make release` passed the release bars of the four slice runs on the same build.
+The first release 1.4 build, from 6ea3c0f (`runs/release_14_1.rst`), ended
+its global routing 861 tracks over, most of it on two clock branches that
+the tree builder led across slices 0 and 5 to reach the spare flops in the
+bands. Since 7bf73e0 the top's spare flops join the leaf net of their
+nearest register after the tree is built: global routing now ends 254 over,
+and flat hold at FF went from +2.3 to +9.4 ps. The new base needed a slew
+margin in the top's layout ECO (e1bb764) and in the metal fix (f903838).
+The metal fix uses 80 spare cells (76 gates, 3 flops and a hold buffer),
+adds, removes, resizes and moves no cell, routes 176 nets again (the
+sign-off's count) and changes shapes on 12 layers, M2 to M7 and V1 to V6;
+the bench's results of the metal revision equal the ECO revision's in
+every run.
 
 Open in `signoff/pending`, with figures and causes:
 
 - `cre_top:equiv:registers` and `cre_top_935:equiv:registers` (tool), as
   above.
-- `cre_top_cells_added`: layout adds 5,570 cells to the top, spare cells
-  left out, against a goal of at most 5,500 (6,079 in release 1.3).
-- `cre_top_routing`: global routing of the top ends 861 tracks over the
-  adjusted capacity on 599 gcell edges (65 in release 1.3); detailed routing
-  closes with no violation and the routing, DRC and LVS checks pass.
-- `cre_top_hold_margin`: flat hold at FF with the slices is +2.3 ps in the
-  base revision and +1.6 ps in the ECO revision, against the layout goal of
-  5 ps (the specification's target, 0 ps, is met).
+- `cre_top_cells_added`: layout adds 6,219 cells to the top, spare cells
+  left out, against a goal of at most 5,500 (5,570 in the first release 1.4
+  build, 6,079 in release 1.3).
+- `cre_top_routing`: global routing of the top ends 254 tracks over the
+  adjusted capacity on 195 gcell edges, nearly all where the channel meets
+  the western column gap (62 there in release 1.3); detailed routing closes
+  with no violation and the routing, DRC and LVS checks pass.
 
-The last three are layout goals of release jobs, not targets of the
-specification. `make release` was run on the slices only (see below); the
-top's release bars cannot pass while the tool rows stand, since the release
-bars allow nothing open. `make views` then wrote the hand-off views of all
-three revisions on the same build (GDS, DEF, LEF, Liberty of three corners,
-netlist, SPEF, `func_850.sdc`, `func_935.sdc` and `shift.sdc` per level). Release 1.3 was built from 165a75a, release 1.2
-from ede5efb, release 1.1 from 79ee274 and release 1.0 from 43482e5. The
-base RTL is that of commit 67496fb; the ECO and metal revisions are the
-patches in `eco/`. Commits after 6ea3c0f change documents, run records, the
-recorded figures, the pending rows and the own checks (`top-layout-equiv`,
-the spare check's chain walk); d79a038 also changes the metal fix, whose
-layout was built again from it, and no base or ECO layout.
+The last two are layout goals of release jobs, not targets of the
+specification. The top's release bars (`make release-top` and the ECO
+and metal ones) were not run on this build: they cannot pass while the tool
+rows stand, since they allow nothing open. The slices' layouts are those
+whose release bars passed on the first build (the same DEF files by hash);
+their release bars were started on this build after the views, and the run
+record says whether they landed. `make views` on the same build wrote the
+hand-off views of all three revisions (GDS, DEF, LEF, Liberty of three
+corners, netlist, SPEF, `func_850.sdc`, `func_935.sdc` and `shift.sdc` per
+level). Release 1.3 was built from 165a75a, release 1.2 from ede5efb,
+release 1.1 from 79ee274 and release 1.0 from 43482e5. The base RTL is that
+of commit 67496fb; the ECO and metal revisions are the patches in `eco/`.
+Commits after f903838 change documents, run records and the pending rows.
 
 ## Targets and results
 
 Each figure names the run that made it; the records are in `runs/`. Unless a
 row says otherwise, the figures come from the whole runs of the `signoff`
-command and the own checks in the clean `make signoff` of 6ea3c0f
-(`release_14_1`). Where a cell holds two figures, they are the 850 MHz and
+command and the own checks in the `make signoff` of f903838
+(`release_14_2`). Where a cell holds two figures, they are the 850 MHz and
 the 935 MHz grade, side by side; one figure holds for both.
 
 The specification's targets, which decide the sign-off:
 
 | target | goal | `cre_slice` base | `cre_top` base | `cre_slice` ECO | `cre_top` ECO | `cre_top` metal |
 |---|---|---|---|---|---|---|
-| sign-off verdict, 850 / 935 MHz | SIGNOFF PASS | PASS / PASS | FAIL / FAIL on equiv alone (tool row) | PASS / PASS | FAIL / FAIL on equiv alone (tool row) | OPEN / OPEN on equiv alone (tool row) |
+| sign-off verdict, 850 / 935 MHz | SIGNOFF PASS | PASS / PASS | OPEN / OPEN on equiv alone (tool row) | PASS / PASS | OPEN / OPEN on equiv alone (tool row) | OPEN / OPEN on equiv alone (tool row) |
 | `clk` period, 850 / 935 MHz | 1,176 / 1,069 ps | | | | | |
-| setup at SS | 0 ps or more | +118.8 / +76.8 ps | +162.2 / +55.2 ps | +119.9 / +77.9 ps | +162.3 / +55.3 ps | +162.4 / +55.4 ps |
-| hold at FF | 0 ps or more | +14.7 ps | +6.8 ps | +14.7 ps | +6.8 ps | +6.8 ps |
-| equivalence, own proof of the routed top | equivalent | | EQUIVALENT | EQUIVALENT | EQUIVALENT | INCONCLUSIVE (open) |
-| flat timing, slices included | 0 ps or more | | setup +160.7 / +53.7 ps SS, hold +2.3 ps FF | | setup +160.3 / +53.3 ps SS, hold +1.6 ps FF | setup +162.2 / +55.2 ps SS, hold +1.6 ps FF |
-| insertion delay, flat | 595 ps (714 `clk_lite`) | | 452.2 ps SS, 292.3 ps FF `clk`; 438.0 ps SS `clk_lite` | | 452.2 ps SS `clk`; 438.0 ps SS `clk_lite` | 452.2 ps SS `clk` |
-| skew, flat | 100 ps | 20 ps inside | 46.7 ps SS, 40.8 ps TT, 41.0 ps FF | | 46.7 ps SS, 40.9 ps TT, 40.5 ps FF | 46.7 ps SS, 40.9 ps TT, 40.5 ps FF |
+| setup at SS | 0 ps or more | +118.8 / +76.8 ps | +155.1 / +48.1 ps | +119.9 / +77.9 ps | +155.1 / +48.1 ps | +155.1 / +48.1 ps |
+| hold at FF | 0 ps or more | +14.7 ps | +9.3 ps | +14.7 ps | +9.3 ps | +9.3 ps |
+| equivalence, own proof of the routed top | equivalent | | EQUIVALENT | EQUIVALENT | EQUIVALENT | EQUIVALENT |
+| flat timing, slices included | 0 ps or more | | setup +148.6 / +41.6 ps SS, hold +9.4 ps FF | | setup +145.6 / +38.6 ps SS, hold +9.4 ps FF | setup +147.9 / +40.9 ps SS, hold +9.4 ps FF |
+| insertion delay, flat | 595 ps (714 `clk_lite`) | | 480.5 ps SS, 325.4 ps FF `clk`; 465.8 ps SS `clk_lite` | | 480.9 ps SS `clk` | 480.8 ps SS `clk` |
+| skew, flat | 100 ps | 20 ps inside | 51.2 ps SS, 57.2 ps TT, 61.6 ps FF | | 50.7 ps SS, 56.7 ps TT, 61.3 ps FF | 50.6 ps SS, 56.7 ps TT, 61.2 ps FF |
 | static IR drop | 1.0% slice, 2.0% top, 3% together | 0.657% / 0.722% | 1.558% / 1.711% (2.21% together at 850) | 0.657% / 0.722% | 1.564% / 1.719% | 1.564% / 1.719% |
-| power at SS, sustained workload | (estimate) | 33.6 / 37.0 mW, leakage 0.73 mW | 207.3 / 227.7 mW, leakage 0.146 mW | 33.8 / 37.1 mW | 208.1 / 228.6 mW | 208.1 / 228.6 mW |
+| power at SS, sustained workload | (estimate) | 33.6 / 37.0 mW, leakage 0.73 mW | 207.0 / 227.5 mW, leakage 0.113 mW | 33.8 / 37.1 mW | 207.9 / 228.4 mW | 207.9 / 228.4 mW |
 | DRC, LVS, detailed routing | clean | clean | clean | clean | clean | clean |
 | die area (locked goal) | 7,400 to 7,500 um2; 63,500 to 65,000 um2 | 7,449.5 um2 | 64,200.1 um2 | 7,449.5 um2 | 64,200.1 um2 | 64,200.1 um2 |
-| ECO allowance per slice | 200 added, 400 moved | | | 147 added, 54 moved | 14 added, 0 moved | 0 added, 0 moved, 0 resized |
-| cells, planned size | 12,500 a slice, 16,500 top, about 110,000 placed | 12,513 synthesized, 13,923 placed | 15,936 synthesized, 21,778 placed (104,624 in all, spares left out) | 12,781 synthesized, 14,034 placed | 15,828 synthesized, 21,792 placed | 15,920 synthesized, 21,792 placed (as ECO) |
-| spare cells | (release 1.4) | 7 clusters, 70 cells, 8.57 um2 | 20 clusters, 272 cells, 30.27 um2 (0.94% of the cell area) | as base | as base | 82 used, 190 free |
+| ECO allowance per slice | 200 added, 400 moved | | | 147 added, 54 moved | 15 added, 0 moved | 0 added, 0 moved, 0 resized |
+| cells, planned size | 12,500 a slice, 16,500 top, about 110,000 placed | 12,513 synthesized, 13,923 placed | 15,936 synthesized, 22,427 placed (105,273 in all, spares left out) | 12,781 synthesized, 14,034 placed | 15,828 synthesized, 22,442 placed | 15,920 synthesized, 22,442 placed (as ECO) |
+| spare cells | (release 1.4) | 7 clusters, 70 cells, 8.57 um2 | 20 clusters, 272 cells, 30.27 um2 (0.94% of the cell area) | as base | as base | 80 used (76 gates, 3 flops, 1 hold buffer), tie cells aside |
 | SRAMs | 5 a slice, 30 in all | 5 | 30 in all | 5 | 30 in all | 30 in all |
 | utilization of the slice, spares included | 52% within 1.5 points, placed | 53.43% placed (54.05% routed) | | 53.43% placed (54.21% routed) | | |
-| SLVT share | 28% or less | 4.7% | 4.6% | 4.6% | 4.6% | as ECO |
+| SLVT share | 28% or less | 4.7% | 3.1% | 4.6% | 3.1% | as ECO |
 | `bin_rate_pct` | 100 | 100 | 100 | 100 | 100 | 100 |
 | `bin_rate_raw_pct` (distance-two reuse) | 100 in the ECO and metal revisions | 78 | 78 | 100 | 100 | 100 |
 | mutants caught | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
@@ -101,25 +120,28 @@ Layout goals that release jobs set, measured and tracked (the top's by
 
 | layout goal | goal | `cre_top` base | `cre_top` ECO |
 |---|---|---|---|
-| setup margin at SS, for a later ECO | 35 ps at 850 MHz (release 1.2) | +162.2 ps, flat +160.7 ps | +162.3 ps, flat +160.3 ps |
-| hold margin at FF | 5 ps (release 1.2) | top +6.8 ps, flat +2.3 ps (open) | top +6.8 ps, flat +1.6 ps (open) |
-| global routing of the top | no edge over adjusted capacity | 861 tracks over on 599 gcell edges (open; 65 in release 1.3) | as base (layout ECO) |
-| cells added by layout at the top | at most 5,500, spares left out | 5,570 (open; 6,079 in release 1.3) | 14 by the layout ECO over the base |
+| setup margin at SS, for a later ECO | 35 ps at 850 MHz (release 1.2) | +155.1 ps, flat +148.6 ps | +155.1 ps, flat +145.6 ps |
+| hold margin at FF | 5 ps (release 1.2) | top +9.3 ps, flat +9.4 ps | top +9.3 ps, flat +9.4 ps |
+| global routing of the top | no edge over adjusted capacity | 254 tracks over on 195 gcell edges (open; 861 in the first release 1.4 build, 65 in release 1.3) | as base (layout ECO) |
+| cells added by layout at the top | at most 5,500, spares left out | 6,219 (open; 5,570 in the first release 1.4 build, 6,079 in release 1.3) | 15 by the layout ECO over the base |
 
-Release 1.3 against release 1.4 (release 1.3 from `runs/make_signoff_5.rst`):
+Release 1.3 against release 1.4, first and second build (release 1.3 from
+`runs/make_signoff_5.rst`, the first build from `runs/release_14_1.rst`):
 
-| figure | release 1.3, 850 / 935 MHz | release 1.4, 850 / 935 MHz |
-|---|---|---|
-| setup at SS: slice, top, flat | +105.9 / +63.9, +124.5 / +17.5, +118.4 / +11.4 ps | +118.8 / +76.8, +162.2 / +55.2, +160.7 / +53.7 ps |
-| hold at FF: slice, top, flat | +7.3, +8.5, +6.9 ps | +14.7, +6.8, +2.3 ps |
-| placed utilization of the slice | 53.34% | 53.43%, spares included |
-| cells added by layout at the top | 6,079 (hold repair 944) | 5,570 without spares (hold repair 559) |
-| global routing of the top | 65 over on 65 edges | 861 over on 599 edges |
-| power at SS, slice | 33.6 / 36.9 mW, leakage 0.734 mW | 33.6 / 37.0 mW, leakage 0.730 mW |
-| power at SS, top's own | 5.25 / 5.77 mW, leakage 0.115 mW | 5.44 mW at 850, leakage 0.146 mW |
-| static IR drop: slice, top | 0.657% / 0.722%, 1.557% / 1.711% | 0.657% / 0.722%, 1.558% / 1.711% |
-| flat skew at SS, TT, FF | 37.5, 46.3, 54.8 ps | 46.7, 40.8, 41.0 ps |
-| ECO slice: added, moved | 146, 49 | 147, 54 |
+| figure | release 1.3, 850 / 935 MHz | release 1.4 first build | release 1.4, 850 / 935 MHz |
+|---|---|---|---|
+| setup at SS: slice, top, flat | +105.9 / +63.9, +124.5 / +17.5, +118.4 / +11.4 ps | +118.8 / +76.8, +162.2 / +55.2, +160.7 / +53.7 ps | +118.8 / +76.8, +155.1 / +48.1, +148.6 / +41.6 ps |
+| hold at FF: slice, top, flat | +7.3, +8.5, +6.9 ps | +14.7, +6.8, +2.3 ps | +14.7, +9.3, +9.4 ps |
+| placed utilization of the slice | 53.34% | 53.43%, spares included | 53.43%, spares included (same slice) |
+| cells added by layout at the top | 6,079 (hold repair 944) | 5,570 without spares (hold repair 559) | 6,219 without spares (hold repair 760) |
+| global routing of the top | 65 over on 65 edges | 861 over on 599 edges | 254 over on 195 edges |
+| power at SS, slice | 33.6 / 36.9 mW, leakage 0.734 mW | 33.6 / 37.0 mW, leakage 0.730 mW | 33.6 / 37.0 mW, leakage 0.730 mW |
+| power at SS, top's own | 5.25 / 5.77 mW, leakage 0.115 mW | 5.44 mW at 850, leakage 0.146 mW | 5.22 / 5.74 mW, leakage 0.113 mW |
+| static IR drop: slice, top | 0.657% / 0.722%, 1.557% / 1.711% | 0.657% / 0.722%, 1.558% / 1.711% | 0.657% / 0.722%, 1.558% / 1.711% |
+| clock skew at the top (sign-off) | | 46.5 ps | 34.7 ps |
+| flat skew at SS, TT, FF | 37.5, 46.3, 54.8 ps | 46.7, 40.8, 41.0 ps | 51.2, 57.2, 61.6 ps |
+| ECO slice: added, moved | 146, 49 | 147, 54 | 147, 54 |
+| ECO top: added, moved | 8, 0 | 14, 0 | 15, 0 |
 
 The requirements estimated about 22,000 cells a slice and 14,000 at the top
 (146,000 placed). The design synthesizes to 12,513 and 15,936 at
@@ -138,36 +160,41 @@ their figures. Their causes, as far as they are known:
   `clk_lite` is taken as their enable, so each next state is the flop's own
   value, which no register of the reference pairs with; the `clk` spare
   flops, whose next state is the tied 0, are decided. A longer patience left
-  the same 8 undecided (`runs/release_14_1.rst`).
-- Cells added at the top: setup repair and rebuffering (3,191 and 557
-  remapped), slew and load buffers (795), hold repair (559), port buffers
-  (446) and long-wire buffers (313) on the nets that cross the die by plan.
-  Release 1.4's top adds 509 fewer than release 1.3's, mostly in hold repair.
-- Global routing of the top: 861 tracks over on 599 gcell edges, against
-  65 in release 1.3. Release 1.4 adds the spare clusters to the bands and a
-  new slice view; the rise was not traced to either.
-- Flat hold at FF: the worst end is a port-to-top path (+2.3 ps, +1.6 ps in
-  the ECO revision), and the top's hold repair added 559 cells against 944 in
-  release 1.3.
+  the same 8 undecided (`runs/release_14_1.rst`), and so did a run of the
+  check alone on 2026-12-24 (`runs/release_14_2.rst`).
+- Cells added at the top: setup repair and rebuffering (3,740 and 529
+  remapped), hold repair (760), slew and load buffers (671), port buffers
+  (444) and long-wire buffers (316) on the nets that cross the die by plan.
+  The first release 1.4 build added 5,570; in this one the repair on the
+  global routes inserted 786 buffers against 294, 550 of them in one
+  buffering pass for 9 endpoints within its 10 ps margin.
+- Global routing of the top: 254 tracks over on 195 gcell edges, nearly all
+  on M2, M4 and M6 where the channel meets the western column gap (62 there
+  in release 1.3); the nets there run from the north and south bands
+  through the column gap and along the channel to slice 3's pins. The first
+  release 1.4 build's 861 came mostly from two clock branches over slices 0
+  and 5 (568 tracks on M7), which the spare flops' late join removed
+  (`runs/images/cre_top_congestion_r14.png`).
 
 Cells that layout adds to the top, by the step that named them
 (`flow/scripts/cell_growth.py`; release 1.1 from its closing run, release
 1.2 from `make top-final` on 943a59e, release 1.3 from the clean run of
-165a75a, release 1.4 from the clean run of 6ea3c0f, spare cells left out):
+165a75a, release 1.4 from the runs of 6ea3c0f (first build) and f903838,
+spare cells left out):
 
-| step | release 1.1 | release 1.2 | release 1.3 | release 1.4 |
-|---|---|---|---|---|
-| setup repair, rebuffering | 4,596 | 3,538 | 3,373 | 3,191 |
-| hold repair | 1,099 | 944 | 944 | 559 |
-| slew and load buffering | 2,016 | 848 | 677 | 795 |
-| port buffers | 451 | 456 | 453 | 446 |
-| long-wire buffering | 333 | 379 | 386 | 313 |
-| clock tree | 172 | 215 | 145 | 146 |
-| setup repair, logic remapped | 501 | 204 | 689 | 557 |
-| tie cells and scan port buffers | 46 | 46 | 46 | 46 |
-| removed by repair | -471 | -187 | -634 | -483 |
-| placed cells, spares left out | 24,718 | 22,418 | 21,997 | 21,506 |
-| added (placed less synthesized) | 8,743 | 6,443 | 6,079 | 5,570 |
+| step | release 1.1 | release 1.2 | release 1.3 | release 1.4 first build | release 1.4 |
+|---|---|---|---|---|---|
+| setup repair, rebuffering | 4,596 | 3,538 | 3,373 | 3,191 | 3,740 |
+| hold repair | 1,099 | 944 | 944 | 559 | 760 |
+| slew and load buffering | 2,016 | 848 | 677 | 795 | 671 |
+| port buffers | 451 | 456 | 453 | 446 | 444 |
+| long-wire buffering | 333 | 379 | 386 | 313 | 316 |
+| clock tree | 172 | 215 | 145 | 146 | 177 |
+| setup repair, logic remapped | 501 | 204 | 689 | 557 | 529 |
+| tie cells and scan port buffers | 46 | 46 | 46 | 46 | 46 |
+| removed by repair | -471 | -187 | -634 | -483 | -464 |
+| placed cells, spares left out | 24,718 | 22,418 | 21,997 | 21,506 | 22,155 |
+| added (placed less synthesized) | 8,743 | 6,443 | 6,079 | 5,570 | 6,219 |
 
 Weaknesses seen and not closed:
 
@@ -182,14 +209,24 @@ Weaknesses seen and not closed:
   setup by 206 ps on existing read paths (`runs/release_14_1.rst`).
 - A slice holds seven clusters, about six gates and two flops a site; a
   fix of more than about 20 gates in a slice needs a placement ECO.
+- The slew margins of the top's layout ECO and of the metal fix, 30% on the
+  placement's estimate, rest on one wire each (the estimate read 74% of the
+  limit where the routed wire reached 114%). A check of slew on the
+  extracted wires after routing, with a further round of operand buffers,
+  would not rest on the estimate; it was not written, and the sign-off's
+  electrical check is what catches a miss.
 - A cell that the metal fix replaces (`eco_revision_join_0`, an OR2) stays
   in place with its output open and its inputs on their nets.
 - Hold of the metal fix's new registers is estimated on placement before
   routing, with 10 ps of room over the flow's margin; the routed figure is
   the sign-off's.
-- The flat skew at SS rose from 37.5 to 46.7 ps; the slice clock pins are
-  balanced on the flow's own extraction, which differed from the sign-off's
-  by up to 10 ps on the pins in a trial (`runs/grade_935_1.rst`, trial 3).
+- The flat skew at SS rose from 37.5 ps (release 1.3) to 46.7 ps in the
+  first release 1.4 build and 51.2 ps in this one (61.6 ps at FF, limit
+  100 ps), while the top's own skew fell to 34.7 ps: the slices' registers
+  arrive up to 33 ps after the mean of the top's own (`make flat-clock`).
+  The cause was not traced; the slice clock pins are balanced on the flow's
+  own extraction, which differed from the sign-off's by up to 10 ps on the
+  pins in a trial (`runs/grade_935_1.rst`, trial 3).
 - Fill and decap cells: the platform adds LVT and SLVT fill and decap cells
   when those thresholds are in use. The sign-off power run's instance report
   (`power/instances.tsv` of a slice run) lists every fill and decap cell at
@@ -227,12 +264,11 @@ configurations, and the lock, design and bench checks of the ECO and metal
 revisions. The layout group takes the slice through global placement with
 its constraint, floorplan and spare checks, proves that netlist equal to
 the RTL, runs the early sign-off of both levels in both grades and the
-top's spare check, and shifts patterns through every scan chain. From a fresh clone of 4edd76c with an empty `HOME`, `.ci/run` printed `11
-passed, 0 failed` and `6 passed, 0 failed` in 12 minutes 32 seconds (run
-while `make views` was writing in another checkout). A clone of d79a038
-before it had failed `top-check` on a scan link deeper than its chain walk
-followed, in 13 minutes 24 seconds; 4edd76c deepens the walk
-(`runs/release_14_1.rst`).
+top's spare check, and shifts patterns through every scan chain. From a fresh clone of f903838 with an empty `HOME`, `.ci/run` printed `11
+passed, 0 failed` and `6 passed, 0 failed` in 18 minutes 21 seconds, while
+the metal top's two sign-off runs of the release build (eight cores each)
+ran on the same 15-core machine (`runs/release_14_2.rst`); the clone of 4edd76c before it, on an idle
+machine, took 12 minutes 32 seconds.
 
 | target | what it does |
 |---|---|

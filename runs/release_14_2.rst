@@ -248,9 +248,16 @@ What was not run or stays open
   revision is therefore not signed off; our own proof stands in.
 - ``make release`` was not run on this build for the top: its release bars
   allow nothing open, and the tool rows stand.
-  The slices' release bars (``release-slice``, ``release-eco-slice``) were
-  started on this build after the views; their result is in the next
-  section if it landed.
+  The slices' release bars ran on this build after the views
+  (``scripts/run_steps.sh release-slice release-eco-slice``, 00:34 to 00:53;
+  record checks comparing against the figures just written):
+
+  .. code-block:: text
+
+     SIGNOFF PASS cre_slice-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+     SIGNOFF PASS cre_slice_935-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+     SIGNOFF PASS cre_slice-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+     SIGNOFF PASS cre_slice_935-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 - Layout goals of release jobs, not targets of the specification: cells
   added at the top 6,219 (at most 5,500) and global routing of the top 254
   tracks over on 195 gcell edges. The flat hold goal (5 ps) is met.

@@ -69,9 +69,10 @@ The last two are layout goals of release jobs, not targets of the
 specification. The top's release bars (`make release-top` and the ECO
 and metal ones) were not run on this build: they cannot pass while the tool
 rows stand, since they allow nothing open. The slices' layouts are those
-whose release bars passed on the first build (the same DEF files by hash);
-their release bars were started on this build after the views, and the run
-record says whether they landed. `make views` on the same build wrote the
+whose release bars passed on the first build (the same DEF files by hash),
+and on this build `release-slice` and `release-eco-slice` gave SIGNOFF PASS
+four times, with the record check comparing against the figures just
+written. `make views` on the same build wrote the
 hand-off views of all three revisions (GDS, DEF, LEF, Liberty of three
 corners, netlist, SPEF, `func_850.sdc`, `func_935.sdc` and `shift.sdc` per
 level). Release 1.3 was built from 165a75a, release 1.2 from ede5efb,

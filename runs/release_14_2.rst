@@ -246,8 +246,15 @@ What was not run or stays open
 
 - The top runs' equivalence item (tool row), as above. The top of every
   revision is therefore not signed off; our own proof stands in.
-- ``make release`` was not run on this build for the top: its release bars
-  allow nothing open, and the tool rows stand.
+- The top's release bars allow nothing open, and the tool rows stand.
+  ``scripts/run_steps.sh release-top`` on this build (01:01 to 01:24):
+
+  .. code-block:: text
+
+     SIGNOFF FAIL cre_top-base (not signed off): 28 passed; failed: equiv; not applicable: lock, frozen, antenna, rebuilt, faults
+     SIGNOFF FAIL cre_top_935-base (not signed off): 28 passed; failed: equiv; not applicable: lock, frozen, antenna, rebuilt, faults
+
+  The ECO and metal tops' release bars were not run.
   The slices' release bars ran on this build after the views
   (``scripts/run_steps.sh release-slice release-eco-slice``, 00:34 to 00:53;
   record checks comparing against the figures just written):

@@ -66,9 +66,10 @@ Open in `signoff/pending`, with figures and causes:
   with no violation and the routing, DRC and LVS checks pass.
 
 The last two are layout goals of release jobs, not targets of the
-specification. The top's release bars (`make release-top` and the ECO
-and metal ones) were not run on this build: they cannot pass while the tool
-rows stand, since they allow nothing open. The slices' layouts are those
+specification. The top's release bars cannot pass while the tool rows
+stand, since they allow nothing open: `release-top` on this build read
+SIGNOFF FAIL in both grades with 28 checks passed and `equiv` alone failed;
+the ECO and metal tops' release bars were not run. The slices' layouts are those
 whose release bars passed on the first build (the same DEF files by hash),
 and on this build `release-slice` and `release-eco-slice` gave SIGNOFF PASS
 four times, with the record check comparing against the figures just

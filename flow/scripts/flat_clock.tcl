@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] flat_load.tcl]
 
 set limits [dict create clk [input FLAT_CLK_LATENCY] clk_lite [input FLAT_LITE_LATENCY]]
 set skew_limit [input FLAT_SKEW]
+set clock_port [input FLAT_CLOCK_PORT]
 
 # Arrivals
 # A register's insertion is its rising clock arrival midway between the early
@@ -82,6 +83,47 @@ foreach clock [lsort [dict keys $limits]] {
   foreach {group where name time} [dict get $arrivals $clock] {
     if {$group eq "macros"} {
       puts $report [format "macro clock pin %s at %.1f" $name $time]
+    }
+  }
+
+  # How each block takes the clock at its clock port: the slew at the pin
+  # and at the first cells of its tree, and its registers' mean arrival
+  # after the pin. A block's tree runs longer where its pin is driven slowly,
+  # which the timing view's one latency from the pin does not show.
+  if {$clock eq $clock_port} {
+    foreach instance $blocks {
+      set prefix "[get_full_name $instance]/"
+      set pin [get_pins -quiet $prefix$clock_port]
+      if {$pin eq ""} {
+        item 0 "$clock $corner: no pin $prefix$clock_port"
+        continue
+      }
+      if {[get_property $pin arrival_max_rise] eq "" || [get_property $pin arrival_min_rise] eq ""} {
+        item 0 "$clock $corner: no arrival at [get_full_name $pin]"
+        continue
+      }
+      set pin_time [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+      set inner {}
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $pin]]] {
+        if {[get_full_name $load] eq [get_full_name $pin] || [get_property $load direction] ne "input"
+            || [get_property $load arrival_max_rise] eq ""} continue
+        lappend inner [format "%s at %.1f, slew %.1f" [get_full_name $load] \
+          [expr {([get_property $load arrival_max_rise] + [get_property $load arrival_min_rise]) / 2}] \
+          [get_property $load slew_max_rise]]
+      }
+      set times {}
+      foreach {group where name time} [dict get $arrivals $clock] {
+        if {$group eq "registers" && [string first $prefix $name] == 0} {
+          lappend times $time
+        }
+      }
+      if {![llength $inner] || ![llength $times]} {
+        item 0 "$clock $corner: [get_full_name $pin] reaches [llength $inner] cells and [llength $times] registers inside"
+        continue
+      }
+      lassign [spread $times] count min mean max
+      puts $report [format "block clock entry %s: slew %.1f at the pin; %s; %d registers %.1f after the pin (mean)" \
+        [get_full_name $pin] [get_property $pin slew_max_rise] [join $inner "; "] $count [expr {$mean - $pin_time}]]
     }
   }
   puts $report ""

@@ -23,15 +23,21 @@ Sign-off status
 Release 1.4 is built from commit f903838. In its ``make signoff`` from a
 clean checkout (the ECO and metal tops' steps run again in the same checkout
 after the disk filled), the slice passed SIGNOFF PASS in the base and ECO
-revisions at 850 MHz and 935 MHz. The top passed every check of the sign-off
+revisions at 850 MHz and 935 MHz. A later ``make signoff`` in one call,
+from a clean clone of a commit with the same design sources, gave the same
+layouts by hash and the same figures, every run comparing its figures with
+the recorded ones. The top passed every check of the sign-off
 command in all three revisions and both grades but one item of the
 equivalence check. That check leaves the top's unused ``clk_lite`` spare
 flops undecided, which the project takes as a limit of the check and lists
 as a tool row, so the top reads SIGNOFF OPEN and is not signed off. The
 project's own proof of each revision's routed top against its synthesis
-passes. The project's records of the release are *Release 1.4: spare cells
-in the base layers and the metal revision* (the first build, from 6ea3c0f)
-and *Release 1.4, second build: spare flops after the tree, ECO and metal*.
+passes. The top's release bars, which allow nothing open, fail in all
+three revisions on that item alone. The project's records of the release
+are *Release 1.4: spare cells in the base layers and the metal revision*
+(the first build, from 6ea3c0f), *Release 1.4, second build: spare flops
+after the tree, ECO and metal* and *Release 1.4, third build: the slices'
+clock entry, trials, and a clean run*.
 
 Two layout goals of release jobs stay open, with their figures from the
 same build. Neither is a target of the specification, and neither changes
@@ -385,7 +391,11 @@ A metal fix is made as the metal revision was:
 
 The run record lists the spare cells used, the nets routed again and the
 metal and via layers whose shapes changed, which is the number of masks
-that the fix needs. If the spares in reach cannot hold a change, its logic
+that the fix needs. Release 1.4's fix changes 12 (M2 to M7, V1 to V6).
+Each changed net is routed again whole, so the old wire of a net that ran
+on M5 to M7 changes those masks whatever layers its new route takes, and
+holding every other net while routing the changed ones on M2 to M5 alone
+still changed 12 layers in a trial. If the spares in reach cannot hold a change, its logic
 is rewritten to share cells. A change that still does not fit, such as a
 per-lane change in a slice, needs a placement ECO and new base layers.
 

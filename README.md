@@ -16,29 +16,32 @@ for such fixes. Each layout is signed off in two speed grades, 850 MHz and
 
 <img src="doc/images/cre_top_plan.png" alt="top plan: six slices in two rows, the top's cells in the south band, the channel and the north band, slice pins on their edges" width="480">
 
-**Status.** Release 1.4 is built from commit f903838. One `make signoff
-SIGNOFF_OPTIONS=--record` from a clean checkout of f903838, on an empty
-build folder, built every layout and ran the sign-off and own checks of the
-base revision and the ECO slice; the disk of the machine filled during the
-ECO top's runs, which crashed, and those runs and every later step (ECO top,
-metal top, their own checks) were run again in the same checkout with
-`scripts/run_steps.sh` after the ECO top's layout folder was cleared
-(`runs/release_14_2.rst`). The slice runs, `cre_slice` and `cre_slice_935`
-in the base and ECO revisions, gave SIGNOFF PASS. The six top runs,
-`cre_top` and `cre_top_935` in the base, ECO and metal revisions, passed
-every check but one and read SIGNOFF OPEN: the equivalence check leaves 8 of
-the top's 12 `clk_lite` spare flops undecided (7 in the metal revision,
-whose fix uses three of them). Those flops exist only in the layout, their
-`D` is tied and only the scan chain reads them, so we take this as a limit
-of the check; it stands in `signoff/pending` as two rows that begin with
-"tool:", and a run of the check alone with the same signoff 1.6d on
-2026-12-24 left the same flops undecided. The top is therefore not signed
-off. Our own proof of each revision's routed top against its synthesized
-netlist stands in and passes (`make top-layout-equiv`,
-`eco-top-layout-equiv`, `metal-top-layout-equiv`), and it fails on a netlist
-with one gate changed and, for the metal top, on a netlist with two of the
-fix's register pairs swapped. Every own check of every revision and grade
-passed, `top-goals` included.
+**Status.** Release 1.4 is built from commit f903838, whose layouts and
+figures two clean builds gave alike. The second build (`make signoff
+SIGNOFF_OPTIONS=--record` from a clean checkout of f903838) wrote the
+recorded figures, but the machine's disk filled during its ECO top runs and
+the later steps were run again in the same checkout (`runs/release_14_2.rst`).
+The third build ran `make signoff` once, in one call, from a clean clone of
+e6c3837, whose design, flow and sign-off sources are f903838's: all 11 steps
+passed in 7,445 s, every run's record check compared its figures with the
+recorded ones and passed, and the DEF files of all five layouts are
+identical by hash to the second build's (`runs/release_14_3.rst`). The
+slice runs, `cre_slice` and `cre_slice_935` in the base and ECO revisions,
+gave SIGNOFF PASS. The six top runs, `cre_top` and `cre_top_935` in the
+base, ECO and metal revisions, passed every check but one and read SIGNOFF
+OPEN: the equivalence check leaves 8 of the top's 12 `clk_lite` spare flops
+undecided (7 in the metal revision, whose fix uses three of them). Those
+flops exist only in the layout, their `D` is tied and only the scan chain
+reads them, so we take this as a limit of the check; it stands in
+`signoff/pending` as two rows that begin with "tool:", and runs of the
+check alone with the same signoff 1.6d on 2026-12-24 and 2026-12-25 left
+the same flops undecided. The top is therefore not signed off. Our own
+proof of each revision's routed top against its synthesized netlist stands
+in and passes (`make top-layout-equiv`, `eco-top-layout-equiv`,
+`metal-top-layout-equiv`), and it fails on a netlist with one gate changed
+and, for the metal top, on a netlist with two of the fix's register pairs
+swapped. Every own check of every revision and grade passed, `top-goals`
+included.
 
 The first release 1.4 build, from 6ea3c0f (`runs/release_14_1.rst`), ended
 its global routing 861 tracks over, most of it on two clock branches that
@@ -67,19 +70,18 @@ Open in `signoff/pending`, with figures and causes:
 
 The last two are layout goals of release jobs, not targets of the
 specification. The top's release bars cannot pass while the tool rows
-stand, since they allow nothing open: `release-top` on this build read
-SIGNOFF FAIL in both grades with 28 checks passed and `equiv` alone failed;
-the ECO and metal tops' release bars were not run. The slices' layouts are those
-whose release bars passed on the first build (the same DEF files by hash),
-and on this build `release-slice` and `release-eco-slice` gave SIGNOFF PASS
-four times, with the record check comparing against the figures just
-written. `make views` on the same build wrote the
+stand, since they allow nothing open: on the second build, `release-top`,
+`release-eco-top` and `release-metal-top` read SIGNOFF FAIL in both grades
+with `equiv` alone failed (28, 29 and 29 checks passed), and
+`release-slice` and `release-eco-slice` gave SIGNOFF PASS four times, with
+the record check comparing against the figures just written. RELEASE_THIRD `make views` on the same build wrote the
 hand-off views of all three revisions (GDS, DEF, LEF, Liberty of three
 corners, netlist, SPEF, `func_850.sdc`, `func_935.sdc` and `shift.sdc` per
 level). Release 1.3 was built from 165a75a, release 1.2 from ede5efb,
 release 1.1 from 79ee274 and release 1.0 from 43482e5. The base RTL is that
 of commit 67496fb; the ECO and metal revisions are the patches in `eco/`.
-Commits after f903838 change documents, run records and the pending rows.
+Commits after f903838 change documents, run records, the pending rows' text
+and the report of `make flat-clock`, which now gives each slice's clock entry.
 
 ## Targets and results
 
@@ -162,14 +164,22 @@ their figures. Their causes, as far as they are known:
   `clk_lite` is taken as their enable, so each next state is the flop's own
   value, which no register of the reference pairs with; the `clk` spare
   flops, whose next state is the tied 0, are decided. A longer patience left
-  the same 8 undecided (`runs/release_14_1.rst`), and so did a run of the
-  check alone on 2026-12-24 (`runs/release_14_2.rst`).
+  the same 8 undecided (`runs/release_14_1.rst`), and so did runs of the
+  check alone on 2026-12-24 and 2026-12-25 (`runs/release_14_2.rst`,
+  `runs/release_14_3.rst`). The undecided and the decided `clk_lite` spare
+  flops share their leaf nets, tie cells and kinds of chain neighbours, and
+  `clk_lite` is `clk` behind a clock gate, so no ungated leaf exists.
 - Cells added at the top: setup repair and rebuffering (3,740 and 529
   remapped), hold repair (760), slew and load buffers (671), port buffers
   (444) and long-wire buffers (316) on the nets that cross the die by plan.
   The first release 1.4 build added 5,570; in this one the repair on the
   global routes inserted 786 buffers against 294, 550 of them in one
-  buffering pass for 9 endpoints within its 10 ps margin.
+  buffering pass for 9 endpoints within its 10 ps margin. Trials of the
+  release's sources (`runs/release_14_3.rst`): that repair with
+  `-skip_buffering` still inserted 411 buffers (5,960 added, 705 tracks
+  over); without it, 5,705 added and 13.6 ps more setup at SS on the flow's
+  extraction, but 2.5 ps less hold at FF. None reached 5,500 and none went
+  in.
 - Global routing of the top: 254 tracks over on 195 gcell edges, nearly all
   on M2, M4 and M6 where the channel meets the western column gap (62 there
   in release 1.3); the nets there run from the north and south bands
@@ -201,9 +211,14 @@ spare cells left out):
 Weaknesses seen and not closed:
 
 - The metal fix changed shapes on every routing layer from M2 to M7 and
-  every via layer from V1 to V6, 12 masks, since the router took the
-  changed nets and some of their neighbours up to M7. A fix held to fewer
-  layers would need the router limited to them, which was not tried.
+  every via layer from V1 to V6, 12 masks. Limiting the router does not
+  lower that: a trial that held every other net and routed the 152 changed
+  nets on M2 to M5 alone still changed 12 layers (on 167 nets rather than
+  176), because the nets that the fix routes again lose their old wires,
+  and 12 of them, with the idle cells' own nets, ran on M5 to M7
+  (`runs/release_14_3.rst`). Fewer masks would need idle cells that keep
+  their inputs and wire edits that cut or extend a standing wire; neither
+  was written.
 - The metal fix reads only nets that registers, pins and macros drive, so
   it rebuilds the address decodes from the registers with 76 spare gates
   where the synthesized patch needed 49 cells. A first trial that reused
@@ -217,18 +232,28 @@ Weaknesses seen and not closed:
   extracted wires after routing, with a further round of operand buffers,
   would not rest on the estimate; it was not written, and the sign-off's
   electrical check is what catches a miss.
-- A cell that the metal fix replaces (`eco_revision_join_0`, an OR2) stays
-  in place with its output open and its inputs on their nets.
+- The 15 cells of the ECO revision that the metal fix replaces
+  (`eco_revision_join_0`, an OR2, and the logic behind it) stay in place
+  with their outputs open and their inputs on the tie net of the nearest
+  spare cluster, so the nets that fed them, six slices' `stat_word[16]`
+  among them, are routed again.
 - Hold of the metal fix's new registers is estimated on placement before
   routing, with 10 ps of room over the flow's margin; the routed figure is
   the sign-off's.
 - The flat skew at SS rose from 37.5 ps (release 1.3) to 46.7 ps in the
   first release 1.4 build and 51.2 ps in this one (61.6 ps at FF, limit
-  100 ps), while the top's own skew fell to 34.7 ps: the slices' registers
-  arrive up to 33 ps after the mean of the top's own (`make flat-clock`).
-  The cause was not traced; the slice clock pins are balanced on the flow's
-  own extraction, which differed from the sign-off's by up to 10 ps on the
-  pins in a trial (`runs/grade_935_1.rst`, trial 3).
+  100 ps), while the top's own skew fell to 34.7 ps. Cause, from `make
+  flat-clock`'s report of each slice's clock entry (`runs/release_14_3.rst`):
+  the south row's three slices take their clock straight from leaf buffers
+  of the top's tree 39 to 54 um away, their root buffers see 25 to 51 ps of
+  slew at SS against 11 ps behind the north row's pin buffers, and their
+  trees run 7 to 21 ps longer, which the balance of the slice clock pins,
+  taking one latency from the pin for every slice, does not see; slices 1
+  and 2 sit 22 ps after the top's mean. A trial that moved those buffers
+  beside the pins made every slice's tree equal but cut the skew by only 4
+  ps, since the pins then drifted from their balance in the later repair
+  rounds and between the flow's and the sign-off's extraction, and it cost
+  3.3 ps of flat hold at FF; it was not taken.
 - Fill and decap cells: the platform adds LVT and SLVT fill and decap cells
   when those thresholds are in use. The sign-off power run's instance report
   (`power/instances.tsv` of a slice run) lists every fill and decap cell at

@@ -88,7 +88,8 @@ and the report of `make flat-clock`, which now gives each slice's clock entry.
 Each figure names the run that made it; the records are in `runs/`. Unless a
 row says otherwise, the figures come from the whole runs of the `signoff`
 command and the own checks in the `make signoff` of f903838
-(`release_14_2`). Where a cell holds two figures, they are the 850 MHz and
+(`release_14_2`); the third build's `make signoff` of e6c3837 compared each
+run's figures with these and passed (`release_14_3`). Where a cell holds two figures, they are the 850 MHz and
 the 935 MHz grade, side by side; one figure holds for both.
 
 The specification's targets, which decide the sign-off:

@@ -82,9 +82,9 @@ u_slice5   delay buffer   11.3 / 7.9 /    192.4 / 142.6 / 114.8  441.9
 The top's own registers average 447.3 ps at SS. The distances are those
 that trial C below measured after the tree, from the buffer's origin to
 the pin. The three slices of the south row take their clock straight from
-a leaf buffer of the tree that stands 39 to 54 um away, and the balance of the slice clock pins
-(``top_clock_eco.tcl``) only sized those buffers, since those pins were
-late; the north row's pins were early and got a delay buffer beside each
+a leaf buffer of the tree that stands 39 to 54 um away, and the balance of
+the slice clock pins (``top_clock_eco.tcl``) only sized those buffers,
+since those pins were late; the north row's pins were early and got a delay buffer beside each
 pin. A slice's tree then runs 7 to 21 ps longer behind a slow edge, which
 the balance does not see: it takes one latency from the pin for every slice
 (205.9 ps at SS, the late arrival from the slice's view, written with an

@@ -226,5 +226,31 @@ and hold of every run (slice +118.8 / +76.8 ps and +14.7 ps, top +155.1 /
 same size and differ in 1,624 bytes, the first of them in the library's
 date fields; we did not check that every difference is a date.
 
-``make release`` on the third build was started at 04:20, after these
-runs; this record gives its result when it has ended.
+``make release`` on the third build, after these runs (04:20 to 05:48,
+4,946 s), ran the release bars of all ten runs:
+
+.. code-block:: text
+
+   PASS release-slice (469 s, log build/steps/release-slice.log)
+   FAIL release-top (1197 s, log build/steps/release-top.log)
+   PASS release-eco-slice (527 s, log build/steps/release-eco-slice.log)
+   FAIL release-eco-top (1407 s, log build/steps/release-eco-top.log)
+   FAIL release-metal-top (1345 s, log build/steps/release-metal-top.log)
+   2 passed, 3 failed
+   SIGNOFF PASS cre_slice-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cre_slice_935-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cre_slice-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cre_slice_935-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL cre_top-base (not signed off): 28 passed; failed: equiv; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL cre_top_935-base (not signed off): 28 passed; failed: equiv; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL cre_top-eco (not signed off): 29 passed; failed: equiv; not applicable: lock, antenna, rebuilt, faults
+   SIGNOFF FAIL cre_top_935-eco (not signed off): 29 passed; failed: equiv; not applicable: lock, antenna, rebuilt, faults
+   SIGNOFF FAIL cre_top-metal (not signed off): 29 passed; failed: equiv; not applicable: lock, antenna, rebuilt, faults
+   SIGNOFF FAIL cre_top_935-metal (not signed off): 29 passed; failed: equiv; not applicable: lock, antenna, rebuilt, faults
+
+The four slice runs pass their release bars; the six top runs fail them on
+``equiv`` alone, the tool row, with every other check passed. ``make
+views`` then wrote the hand-off views of the three revisions under
+``build/handoff/`` (37 s; GDS, DEF, LEF, Liberty of three corners,
+netlist, SPEF, ``func_850.sdc``, ``func_935.sdc`` and ``shift.sdc`` a
+level).

@@ -58,3 +58,5 @@ grade_935_1,cre_top,"trial 6: slice clock pins to the top's register mean, late 
 make_signoff_5,both,"sign-off of both revisions and grades from a clean checkout of 165a75a (850 / 935 MHz: slice, top)",105.9 / 63.9 / 124.5 / 17.5,0.0,7.3 / 8.5,65,0,1940.5 / 3181.3,make_signoff_5.rst
 make_signoff_5b,both,"second clean make signoff of ce23fa3, record compared (850 / 935 MHz: slice, top)",105.9 / 63.9 / 124.5 / 17.5,0.0,7.3 / 8.5,65,0,1940.5 / 3181.3,make_signoff_5.rst
 release_14_1,both,"release 1.4 from a clean checkout of 6ea3c0f, metal revision from d79a038 (850 / 935 MHz: slice, top; top equiv open on spare flops)",118.8 / 76.8 / 162.2 / 55.2,0.0,14.7 / 6.8,861,0,1957.7 / 3216.9,release_14_1.rst
+release_14_2,both,"release 1.4 second build, make signoff --record from a clean checkout of f903838, ECO and metal tops rerun in the same checkout (850 / 935 MHz: slice, top; top equiv open on spare flops)",118.8 / 76.8 / 155.1 / 48.1,0.0,14.7 / 9.3,254,0,1957.7 / 3218.5,release_14_2.rst
+release_14_3,both,"release 1.4 third build, one make signoff from a clean clone of e6c3837, record compared, layouts identical to the second build's (850 / 935 MHz: slice, top; top equiv open on spare flops)",118.8 / 76.8 / 155.1 / 48.1,0.0,14.7 / 9.3,254,0,1957.7 / 3218.5,release_14_3.rst

@@ -74,7 +74,10 @@ stand, since they allow nothing open: on the second build, `release-top`,
 `release-eco-top` and `release-metal-top` read SIGNOFF FAIL in both grades
 with `equiv` alone failed (28, 29 and 29 checks passed), and
 `release-slice` and `release-eco-slice` gave SIGNOFF PASS four times, with
-the record check comparing against the figures just written. `make views` on the second build wrote the
+the record check comparing against the figures just written. On the third
+build, `make release` gave the same verdicts for all ten runs: SIGNOFF PASS
+for the four slice runs, SIGNOFF FAIL on `equiv` alone for the six top runs
+(`runs/release_14_3.rst`). `make views` on each build wrote the
 hand-off views of all three revisions (GDS, DEF, LEF, Liberty of three
 corners, netlist, SPEF, `func_850.sdc`, `func_935.sdc` and `shift.sdc` per
 level). Release 1.3 was built from 165a75a, release 1.2 from ede5efb,

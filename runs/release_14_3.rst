@@ -254,3 +254,11 @@ views`` then wrote the hand-off views of the three revisions under
 ``build/handoff/`` (37 s; GDS, DEF, LEF, Liberty of three corners,
 netlist, SPEF, ``func_850.sdc``, ``func_935.sdc`` and ``shift.sdc`` a
 level).
+
+CI
+==
+
+From a fresh clone of 3e8fcc6 with an empty ``HOME``, on an otherwise idle
+machine, ``.ci/run`` printed ``11 passed, 0 failed`` (the source steps)
+and ``6 passed, 0 failed`` (the layout steps) and exited 0 after 581 s.
+Later commits change documents only.

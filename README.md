@@ -295,11 +295,12 @@ configurations, and the lock, design and bench checks of the ECO and metal
 revisions. The layout group takes the slice through global placement with
 its constraint, floorplan and spare checks, proves that netlist equal to
 the RTL, runs the early sign-off of both levels in both grades and the
-top's spare check, and shifts patterns through every scan chain. From a fresh clone of f903838 with an empty `HOME`, `.ci/run` printed `11
-passed, 0 failed` and `6 passed, 0 failed` in 18 minutes 21 seconds, while
-the metal top's two sign-off runs of the release build (eight cores each)
-ran on the same 15-core machine (`runs/release_14_2.rst`); the clone of 4edd76c before it, on an idle
-machine, took 12 minutes 32 seconds.
+top's spare check, and shifts patterns through every scan chain. From a
+fresh clone of 3e8fcc6 with an empty `HOME`, on an otherwise idle machine,
+`.ci/run` printed `11 passed, 0 failed` and `6 passed, 0 failed` in 9
+minutes 41 seconds (`runs/release_14_3.rst`); the clone of f903838 took 18
+minutes 21 seconds beside the metal top's two sign-off runs
+(`runs/release_14_2.rst`).
 
 | target | what it does |
 |---|---|

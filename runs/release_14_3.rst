@@ -56,9 +56,13 @@ The flat skew at SS rose from 37.5 ps (release 1.3) to 51.2 ps in the
 second build while the top's own skew fell to 34.7 ps. Since 6f8e26f
 ``make flat-clock`` reports, for each slice, the slew at its ``clk`` pin
 and at the first cell of its tree (the root buffer ``clkbuf_0_clk``), and
-its registers' mean arrival after the pin. On the second build (run in its
-checkout with the script of 6f8e26f; the figures are midpoints of the
-early and late arrivals, in ps):
+its registers' mean arrival after the pin, and fails where a slice's pin
+has no arrival or reaches no cell or register inside. On a copy of the
+slice's sign-off netlist with the root buffer's input tied to 0, the SS
+session failed with 8 items (the two clock-pin items and "no arrival" at
+each of the six pins); on the real netlists it passed. On the second build
+(run in its checkout with the script of 6f8e26f; the figures are midpoints
+of the early and late arrivals, in ps):
 
 =========  =============  ==============  =====================  ================
 slice      driver of its  slew at the     registers after the    registers, mean

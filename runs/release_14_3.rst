@@ -59,7 +59,7 @@ and at the first cell of its tree (the root buffer ``clkbuf_0_clk``), and
 its registers' mean arrival after the pin, and fails where a slice's pin
 has no arrival or reaches no cell or register inside. On a copy of the
 slice's sign-off netlist with the root buffer's input tied to 0, the SS
-session failed with 8 items (the two clock-pin items and "no arrival" at
+session failed with 8 items (the constraints and clock pins items, and "no arrival" at
 each of the six pins); on the real netlists it passed. On the second build
 (run in its checkout with the script of 6f8e26f; the figures are midpoints
 of the early and late arrivals, in ps):

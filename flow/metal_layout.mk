@@ -59,8 +59,13 @@ $(METAL_LAYOUT_DIFF)/changes.tcl: $(METAL_LAYOUT_TOP)/diff.sha
 # margin plus the room that routing and extraction may take from it.
 METAL_HOLD_ROOM := 10
 METAL_HOLD_BUFFERS := 4
+# The changed nets' wires are edited on M2 to M4 alone: the ports' pins lie
+# on M4 and the spare cells' on M1 and M2, so no lower top reaches them.
+METAL_ROUTE_BOTTOM := M2
+METAL_ROUTE_TOP := M4
 # Mapping onto the spares, rewiring and routing of the changed nets
-$(METAL_LAYOUT_TOP)/layout.sha: $(METAL_LAYOUT_DIFF)/changes.tcl $(TOP_CONFIG) flow/scripts/metal_patch.tcl FORCE
+$(METAL_LAYOUT_TOP)/layout.sha: $(METAL_LAYOUT_DIFF)/changes.tcl $(TOP_CONFIG) flow/scripts/metal_patch.tcl \
+  flow/scripts/metal_route.tcl flow/scripts/metal_wires.tcl flow/metal_layout.mk FORCE
 	$(call eco_base_stamp,$(ECO_LAYOUT_TOP_RESULTS)/6_final.odb $(ECO_LAYOUT_TOP_RESULTS)/6_final.sdc)
 
 $(METAL_LAYOUT_TOP_RESULTS)/6_1_fill.odb: $(METAL_LAYOUT_TOP)/layout.sha
@@ -69,7 +74,8 @@ $(METAL_LAYOUT_TOP_RESULTS)/6_1_fill.odb: $(METAL_LAYOUT_TOP)/layout.sha
 	cp $(ECO_LAYOUT_TOP_RESULTS)/6_final.sdc $(@D)/metal_0_eco.sdc
 	$(METAL_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_patch.tcl RUN_LOG_NAME_STEM=metal_patch \
 	  METAL_CHANGES=$(CURDIR)/$(METAL_LAYOUT_DIFF)/changes.tcl METAL_HOLD_ROOM=$(METAL_HOLD_ROOM) \
-	  METAL_HOLD_BUFFERS=$(METAL_HOLD_BUFFERS)
+	  METAL_HOLD_BUFFERS=$(METAL_HOLD_BUFFERS) METAL_ROUTE_BOTTOM=$(METAL_ROUTE_BOTTOM) \
+	  METAL_ROUTE_TOP=$(METAL_ROUTE_TOP)
 	cp $(@D)/metal_0_eco.sdc $(@D)/6_1_fill.sdc
 	cp $(@D)/metal_0_eco.sdc $(@D)/6_final.sdc
 

@@ -10,7 +10,7 @@ proc dead_cells {} {
   set dead {}
   foreach inst [[ord::get_db_block] getInsts] {
     # Spare gates drive nothing until a fix uses them, and a metal fix
-    # leaves the cells that it replaces in place with their outputs open
+    # leaves the cells that it replaces in place, connected as they were
     if {[string match spare_* [$inst getName]] || [dict exists $::idle_cells [$inst getName]]} {
       continue
     }

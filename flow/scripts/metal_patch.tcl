@@ -1,8 +1,9 @@
 # Metal-only fix on the ECO revision's routed top. The logic difference goes
 # onto spare cells in reach: each new gate takes a free spare of its kind and
-# each new register a free spare flop of its clock. Only pins are rewired and
-# only the nets whose pins change are routed again; no cell is added,
-# removed, resized or moved.
+# each new register a free spare flop of its clock. Only pins are rewired,
+# and only the wires of the nets whose pins change are edited, on as few
+# layers as metal_route.tcl can keep them to; no cell is added, removed,
+# resized or moved.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design metal_0_eco.odb metal_0_eco.sdc
@@ -26,12 +27,25 @@ if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 drt::check_drc -output_file $reports/metal_base_check.rpt
-global_route -start_incremental
 
 # Every cell as it stands
 set start {}
 foreach inst [$block getInsts] {
   dict set start [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# Every net's pins as they stand
+set start_pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set keys {}
+  foreach iterm [$net getITerms] {
+    lappend keys "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend keys "port/[$bterm getName]"
+  }
+  dict set start_pins [$net getName] [lsort $keys]
 }
 
 set touched {}
@@ -342,48 +356,37 @@ foreach item $eco_rewires {
   }
 }
 
-# Cells that the fix leaves idle stay in place, as spare cells do: outputs
-# open and inputs on the tie net of the nearest spare cluster, so that they
-# load no net of the fix. Cells that only those fed go the same way.
-set tie_lows [lmap inst [$block getInsts] {
-  if {![string match spare_*_tielo [$inst getName]]} continue
-  set inst
-}]
+# Cells that the fix leaves idle stay as they are: in place, their inputs
+# where they were and their outputs on their nets, whose wires are cut only
+# where a load left. So no net that feeds them changes. They are listed, with
+# the cells that feed nothing else.
 set idle {}
+set idle_names {}
 while {1} {
   set found 0
   foreach inst [$block getInsts] {
+    set name [$inst getName]
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
-    if {[string match spare_* [$inst getName]]} continue
-    set outputs {}
-    set loaded 0
+    if {[string match spare_* $name] || [dict exists $idle_names $name]} continue
+    set outputs 0
+    set live 0
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
       set net [$iterm getNet]
-      lappend outputs $iterm
+      incr outputs
       if {[llength [$net getBTerms]]} {
-        incr loaded
+        incr live
       }
       foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-          incr loaded
+        if {[$load isInputSignal] && ![dict exists $idle_names [[$load getInst] getName]]} {
+          incr live
         }
       }
     }
-    if {![llength $outputs] || $loaded} continue
-    foreach iterm $outputs {
-      touch [$iterm getNet]
-      $iterm disconnect
-    }
-    lassign [nearest $tie_lows [centre_of $inst]] tie distance
-    set tie_net [[[$tie findITerm L] getNet] getName]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        reconnect $iterm $tie_net
-      }
-    }
-    lappend idle "[$inst getName] [$master getName], inputs on $tie_net"
+    if {!$outputs || $live} continue
+    dict set idle_names $name 1
+    lappend idle "$name [$master getName], left connected"
     incr found
   }
   if {!$found} break
@@ -549,15 +552,7 @@ puts "metal fix: [llength $used] spare cells used, [llength $idle] cells left id
 
 write_db $results/metal_1_patch.odb
 
-# Routing of the changed nets alone
-foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $reports/metal_route_drc.rpt -verbose 1
+source [file join [file dirname [info script]] metal_route.tcl]
 
 proc rule_violations {file} {
   set handle [open $file]

@@ -99,7 +99,7 @@ $(METAL_LAYOUT_TOP)/final.gds: $(METAL_LAYOUT_TOP)/gds.sha
 	cp $(METAL_LAYOUT_TOP_RESULTS)/6_final.gds $@
 
 # The fix's own checks: cells against the ECO revision's layout (none added,
-# removed or moved), scan chains, and the layers whose shapes changed
+# removed or moved), scan chains, and the layers whose net shapes changed
 $(METAL_LAYOUT_TOP)/reports/metal_layers.txt: $(METAL_TOP_FINAL_FILES) $(ECO_LAYOUT_TOP)/final.def \
   flow/scripts/eco_check.tcl flow/scripts/eco_compare.py flow/scripts/metal_layers.py
 	@mkdir -p $(@D)
@@ -110,6 +110,17 @@ $(METAL_LAYOUT_TOP)/reports/metal_layers.txt: $(METAL_TOP_FINAL_FILES) $(ECO_LAY
 	  --eco $(METAL_LAYOUT_TOP_RESULTS)/6_final.def --report $(@D)/metal_compare.txt --max-added 0 --max-moved 0
 	python3 flow/scripts/metal_layers.py --before $(ECO_LAYOUT_TOP)/final.def \
 	  --after $(METAL_LAYOUT_TOP_RESULTS)/6_final.def > $@.next
+	mv $@.next $@
+
+# The mask count of the fix: the metal and via layers whose drawn shapes
+# differ between the ECO and the metal revision's GDS, with the same cells in
+# the same places (the per-net count above reads the router's shapes and
+# leaves out the via landings' own metal)
+$(METAL_LAYOUT_TOP)/reports/metal_masks.txt: $(METAL_LAYOUT_TOP)/final.gds $(ECO_LAYOUT_TOP)/final.gds \
+  flow/scripts/metal_masks.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/scripts/metal_masks.py --before $(ECO_LAYOUT_TOP)/final.gds --after $(METAL_LAYOUT_TOP)/final.gds \
+	  --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $@.next
 	mv $@.next $@
 
 METAL_TOP_OUTPUTS := $(METAL_LAYOUT_TOP)/final.def $(METAL_LAYOUT_TOP)/final.v $(METAL_LAYOUT_TOP)/final.odb \
@@ -126,9 +137,11 @@ $(METAL_WORK)/cre_slice:
 metal-spare-synth: $(METAL_SPARE_NETLIST)
 	cat $(METAL_LAYOUT_TOP)/spare_synth/results.txt
 
-metal-top: $(METAL_TOP_OUTPUTS) $(METAL_LAYOUT_TOP)/final.gds $(METAL_WORK)/cre_slice
+metal-top: $(METAL_TOP_OUTPUTS) $(METAL_LAYOUT_TOP)/final.gds $(METAL_WORK)/cre_slice \
+  $(METAL_LAYOUT_TOP)/reports/metal_masks.txt
 	cat $(METAL_LAYOUT_TOP_REPORTS)/metal_patch.txt | sed -n '1,/^nets/p'
 	cat $(METAL_LAYOUT_TOP)/reports/metal_layers.txt
+	cat $(METAL_LAYOUT_TOP)/reports/metal_masks.txt
 	head -2 $(METAL_LAYOUT_TOP_REPORTS)/6_final_top_timing.rpt
 
 # The fix's report, with the pairs of new registers and spare flops, comes

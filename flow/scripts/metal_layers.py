@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Routing and via layers whose shapes differ between two routed DEF files."""
+"""Routing and via layers whose shapes differ between two routed DEF files, net
+by net: the router's wires and vias, counted on the via's cut layer. The
+mask count is metal_masks.py's, which reads the GDS."""
 
 import argparse
 import re
@@ -116,7 +118,7 @@ def main():
                 total[layer][1].add(net)
 
     order = sorted(total, key=lambda name: (re.sub(r"\d", "", name), int(re.sub(r"\D", "", name) or 0)))
-    print("layers whose shapes changed %d" % len(order))
+    print("layers with changed wire or via shapes of a net, by net %d" % len(order))
     for layer in order:
         shapes_changed, nets = total[layer]
         print("  %-4s %6d shapes on %5d nets" % (layer, shapes_changed, len(nets)))

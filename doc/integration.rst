@@ -376,12 +376,18 @@ A metal fix is made as the metal revision was:
 3. ``make metal-top`` takes the difference of the spare-kind netlist against
    the ECO revision's routed top, maps it onto the nearest free spares of
    each kind and clock (spare buffers in front of a new register where its
-   hold needs them), rewires the nets and routes only the changed nets
-   again. It stops if a cell was added, removed, resized or moved, if a
-   chain is broken, or if the routed fix has a rule violation that the ECO
-   revision lacks. ``build/metal/cre_top/reports/asap7/cre_top/metal/metal_patch.txt``
-   lists the spares used, and ``build/metal/cre_top/reports/metal_layers.txt``
-   the layers whose shapes changed.
+   hold needs them) and rewires the pins. The cells that the fix replaces
+   stay connected as they were. Every other wire is then held where it
+   lies, and only the changed nets' wires are edited, on M2 to M4: new nets
+   are routed whole, and a changed net keeps its wire, cut at the pins that
+   left it, with its new pins joined to what stays. It stops if a cell was
+   added, removed, resized or moved, if a changed net is not in one piece
+   of metal with its pins, if a chain is broken, or if the routed fix has a
+   rule violation that the ECO revision lacks.
+   ``build/metal/cre_top/reports/asap7/cre_top/metal/metal_patch.txt``
+   lists the spares used, ``metal_route.txt`` beside it how each changed
+   net was routed, and ``build/metal/cre_top/reports/metal_masks.txt`` the
+   mask layers whose drawn shapes differ from the ECO revision's GDS.
 4. The variant ``metal`` of ``cre_top`` and ``cre_top_935`` is signed off
    (``make signoff-metal-top``), with equivalence against the synthesized
    patched RTL, and ``make own-checks-metal own-checks-metal-935`` runs the
@@ -390,12 +396,16 @@ A metal fix is made as the metal revision was:
    and flat clock in both grades, and ``make targets``).
 
 The run record lists the spare cells used, the nets routed again and the
-metal and via layers whose shapes changed, which is the number of masks
-that the fix needs. Release 1.4's fix changes 12 (M2 to M7, V1 to V6).
-Each changed net is routed again whole, so the old wire of a net that ran
-on M5 to M7 changes those masks whatever layers its new route takes, and
-holding every other net while routing the changed ones on M2 to M5 alone
-still changed 12 layers in a trial. If the spares in reach cannot hold a change, its logic
+mask layers whose drawn shapes changed, which is the number of masks that
+the fix needs. Release 1.4's fix changes 9: M1 to M5 and V1 to V4
+(``runs/release_14_4.rst``). M1 changes with every via onto a cell's pin,
+and V4 and M5 only where the cut of the two SLVERR response ports from
+their old tie net takes three vias off the wire above them (0.0005 um2 of
+M5). Before the wires were edited, each changed net was routed again
+whole, and the fix changed 13 masks, M1 to M7 and V1 to V6; the release
+1.4 notes gave 12 from a count of the router's shapes, which left out the
+via landings on M1. If the spares in reach cannot hold a change, its logic
+If the spares in reach cannot hold a change, its logic
 is rewritten to share cells. A change that still does not fit, such as a
 per-lane change in a slice, needs a placement ECO and new base layers.
 

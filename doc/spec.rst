@@ -1082,12 +1082,22 @@ its ``D``, since the fix can add no hold cell. A spare input that joins a
 net of the base whose slew on the placement's estimate comes within 30% of
 its limit takes the output of a base buffer that repeats that net, where
 there is one, so that the weak driver gains no long load. A cell that the
-fix replaces stays in place with its output open. Only the changed nets are routed again.
-No cell is added, removed, resized or moved, and the fill stays. The slices are those of the ECO revision, with the same
-GDS. If the spares in reach cannot hold a change, its logic is rewritten to
-share cells, since a change to the base layers is not allowed. The run
-record lists the spares used, the nets routed again and the metal and via
-layers whose shapes changed, because those layers are the masks that the
+fix replaces stays in place, connected as it was, and drives nothing, so
+the nets that feed it do not change. Only the changed nets' wires change,
+and only on M2 to M4: every other wire is held where it lies while they are
+routed. A new net is routed whole. A changed net keeps its wire: the pieces
+at a pin that left it, or within twice the layer's spacing of that pin, are
+cut out with the dead ends that this leaves on M2 to M4, and its new pins
+are joined to the kept wire, by the router itself where the wire lies on M2
+to M4, or else by a branch from the nearest kept pin or wire. A via that a
+cut takes off a wire above M4 changes that via's layers too. Every changed
+net must end in one piece of metal with all its pins. No cell is added,
+removed, resized or moved, and the fill stays. The slices are those of the
+ECO revision, with the same GDS. If the spares in reach cannot hold a
+change, its logic is rewritten to share cells, since a change to the base
+layers is not allowed. The run record lists the spares used, the nets
+routed again and the mask layers whose drawn shapes changed between the ECO
+and the metal revision's GDS, because those layers are the masks that the
 fix costs.
 
 The metal revision is signed off by the variant ``metal`` of ``cre_top`` and

@@ -99,14 +99,14 @@ cre_top-metal,core_area_um2,63115.7
 cre_top-metal,die_area_um2,64200.1
 cre_top-metal,excepted_endpoints,7
 cre_top-metal,exceptions,9
-cre_top-metal,hold_slack_ns,0.00737
+cre_top-metal,hold_slack_ns,0.006584
 cre_top-metal,max_delays_ns,1.176
 cre_top-metal,period_ns,1.176
-cre_top-metal,power_mw,207.896
-cre_top-metal,setup_slack_ns,0.155065
+cre_top-metal,power_mw,207.897
+cre_top-metal,setup_slack_ns,0.155068
 cre_top-metal,synth_cells,15920
 cre_top-metal,timed_endpoints,19185
-cre_top-metal,wire_length_um,452694
+cre_top-metal,wire_length_um,453719
 cre_top_935-base,bench_bin_rate_pct,100
 cre_top_935-base,bench_bin_rate_raw_pct,78
 cre_top_935-base,bench_cycles,8570
@@ -147,11 +147,11 @@ cre_top_935-metal,core_area_um2,63115.7
 cre_top_935-metal,die_area_um2,64200.1
 cre_top_935-metal,excepted_endpoints,7
 cre_top_935-metal,exceptions,9
-cre_top_935-metal,hold_slack_ns,0.00737
+cre_top_935-metal,hold_slack_ns,0.006584
 cre_top_935-metal,max_delays_ns,2.245
 cre_top_935-metal,period_ns,1.069
-cre_top_935-metal,power_mw,228.402
-cre_top_935-metal,setup_slack_ns,0.048065
+cre_top_935-metal,power_mw,228.403
+cre_top_935-metal,setup_slack_ns,0.048068
 cre_top_935-metal,synth_cells,15920
 cre_top_935-metal,timed_endpoints,19185
-cre_top_935-metal,wire_length_um,452694
+cre_top_935-metal,wire_length_um,453719

@@ -120,8 +120,18 @@ $(METAL_LAYOUT_TOP)/reports/metal_masks.txt: $(METAL_LAYOUT_TOP)/final.gds $(ECO
   flow/scripts/metal_masks.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/scripts/metal_masks.py --before $(ECO_LAYOUT_TOP)/final.gds --after $(METAL_LAYOUT_TOP)/final.gds \
-	  --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $@.next
+	  --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --picture $(@D)/metal_masks.png \
+	  --detail $(@D)/metal_masks_detail.png > $@.next
 	mv $@.next $@
+
+# The pictures of the changed shapes (over the die, grown to show, and the
+# largest group at size), for the run record
+METAL_MASKS_IMAGES ?= runs/images/cre_top_metal_masks
+.PHONY: metal-masks-images
+metal-masks-images: $(METAL_LAYOUT_TOP)/reports/metal_masks.txt
+	@mkdir -p $(dir $(METAL_MASKS_IMAGES))
+	cp $(METAL_LAYOUT_TOP)/reports/metal_masks.png $(METAL_MASKS_IMAGES).png
+	cp $(METAL_LAYOUT_TOP)/reports/metal_masks_detail.png $(METAL_MASKS_IMAGES)_detail.png
 
 METAL_TOP_OUTPUTS := $(METAL_LAYOUT_TOP)/final.def $(METAL_LAYOUT_TOP)/final.v $(METAL_LAYOUT_TOP)/final.odb \
   $(METAL_LAYOUT_TOP)/final.spef

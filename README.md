@@ -16,16 +16,14 @@ for such fixes. Each layout is signed off in two speed grades, 850 MHz and
 
 <img src="doc/images/cre_top_plan.png" alt="top plan: six slices in two rows, the top's cells in the south band, the channel and the north band, slice pins on their edges" width="480">
 
-**Status.** Release 1.4 is built from commit f903838, whose layouts and
-figures two clean builds gave alike. The second build (`make signoff
-SIGNOFF_OPTIONS=--record` from a clean checkout of f903838) wrote the
-recorded figures, but the machine's disk filled during its ECO top runs and
-the later steps were run again in the same checkout (`runs/release_14_2.rst`).
-The third build ran `make signoff` once, in one call, from a clean clone of
-e6c3837, whose design, flow and sign-off sources are f903838's: all 11 steps
-passed in 7,445 s, every run's record check compared its figures with the
-recorded ones and passed, and the DEF files of all five layouts are
-identical by hash to the second build's (`runs/release_14_3.rst`). The
+**Status.** Release 1.4 is built from commit e3fe34a. Its fourth build ran
+`make signoff` once, in one call, from a clean clone of e3fe34a on an empty
+build folder: all 11 steps passed in 4,911 s, and every run's record check
+compared its figures with the recorded ones (`runs/signoff.csv`) and passed
+(`runs/release_14_4.rst`). The base and ECO layouts of both levels are
+identical by DEF hash to those of the second and third builds (f903838 and
+e6c3837); the metal revision's is new, because since cc3de4c the metal fix
+edits the changed nets' wires instead of routing them again whole. The
 slice runs, `cre_slice` and `cre_slice_935` in the base and ECO revisions,
 gave SIGNOFF PASS. The six top runs, `cre_top` and `cre_top_935` in the
 base, ECO and metal revisions, passed every check but one and read SIGNOFF
@@ -34,14 +32,14 @@ undecided (7 in the metal revision, whose fix uses three of them). Those
 flops exist only in the layout, their `D` is tied and only the scan chain
 reads them, so we take this as a limit of the check; it stands in
 `signoff/pending` as two rows that begin with "tool:", and runs of the
-check alone with the same signoff 1.6d on 2026-12-24 and 2026-12-25 left
-the same flops undecided. The top is therefore not signed off. Our own
-proof of each revision's routed top against its synthesized netlist stands
-in and passes (`make top-layout-equiv`, `eco-top-layout-equiv`,
-`metal-top-layout-equiv`), and it fails on a netlist with one gate changed
-and, for the metal top, on a netlist with two of the fix's register pairs
-swapped. Every own check of every revision and grade passed, `top-goals`
-included.
+check alone with the same signoff 1.6d on 2026-12-24 and twice on
+2026-12-25 left the same flops undecided. The top is therefore not signed
+off. Our own proof of each revision's routed top against its synthesized
+netlist stands in and passes (`make top-layout-equiv`,
+`eco-top-layout-equiv`, `metal-top-layout-equiv`), and it fails on a
+netlist with one gate changed and, for the metal top, on a netlist with two
+of the fix's register pairs swapped. Every own check of every revision and
+grade passed, `top-goals` included.
 
 The first release 1.4 build, from 6ea3c0f (`runs/release_14_1.rst`), ended
 its global routing 861 tracks over, most of it on two clock branches that
@@ -50,11 +48,15 @@ bands. Since 7bf73e0 the top's spare flops join the leaf net of their
 nearest register after the tree is built: global routing now ends 254 over,
 and flat hold at FF went from +2.3 to +9.4 ps. The new base needed a slew
 margin in the top's layout ECO (e1bb764) and in the metal fix (f903838).
-The metal fix uses 80 spare cells (76 gates, 3 flops and a hold buffer),
-adds, removes, resizes and moves no cell, routes 176 nets again (the
-sign-off's count) and changes shapes on 12 layers, M2 to M7 and V1 to V6;
-the bench's results of the metal revision equal the ECO revision's in
-every run.
+The metal fix uses 80 spare cells (76 gates, 3 flops and a hold buffer) and
+adds, removes, resizes and moves no cell. It holds every other wire where
+it lies and changes the wires of the changed nets alone, on M2 to M4: new
+nets are routed whole, and a changed net keeps its wire, cut where a pin
+left it, with its new pins joined to what stays. The sign-off counts 130
+nets rerouted (176 when each was routed again whole), and the GDS of the
+metal revision differs from the ECO revision's on 9 masks, M1 to M5 and V1
+to V4, against 13 before (`runs/release_14_4.rst`); the bench's results of
+the metal revision equal the ECO revision's in every run.
 
 Open in `signoff/pending`, with figures and causes:
 
@@ -70,30 +72,30 @@ Open in `signoff/pending`, with figures and causes:
 
 The last two are layout goals of release jobs, not targets of the
 specification. The top's release bars cannot pass while the tool rows
-stand, since they allow nothing open: on the second build, `release-top`,
-`release-eco-top` and `release-metal-top` read SIGNOFF FAIL in both grades
-with `equiv` alone failed (28, 29 and 29 checks passed), and
-`release-slice` and `release-eco-slice` gave SIGNOFF PASS four times, with
-the record check comparing against the figures just written. On the third
-build, `make release` gave the same verdicts for all ten runs: SIGNOFF PASS
-for the four slice runs, SIGNOFF FAIL on `equiv` alone for the six top runs
-(`runs/release_14_3.rst`). `make views` on each build wrote the
+stand, since they allow nothing open. On the fourth build, `make release`
+gave SIGNOFF PASS for the four slice runs and SIGNOFF FAIL with `equiv`
+alone failed for the six top runs (28, 29 and 29 checks passed in the
+base, ECO and metal revisions; 5,219 s, `runs/release_14_4.rst`); the
+second and third builds gave the same verdicts. `make views` on the fourth build wrote the
 hand-off views of all three revisions (GDS, DEF, LEF, Liberty of three
 corners, netlist, SPEF, `func_850.sdc`, `func_935.sdc` and `shift.sdc` per
 level). Release 1.3 was built from 165a75a, release 1.2 from ede5efb,
 release 1.1 from 79ee274 and release 1.0 from 43482e5. The base RTL is that
 of commit 67496fb; the ECO and metal revisions are the patches in `eco/`.
-Commits after f903838 change documents, run records, the pending rows' text
-and the report of `make flat-clock`, which now gives each slice's clock entry.
+Commits after e3fe34a change documents, run records and the pictures that
+the metal fix's mask count draws.
 
 ## Targets and results
 
 Each figure names the run that made it; the records are in `runs/`. Unless a
 row says otherwise, the figures come from the whole runs of the `signoff`
-command and the own checks in the `make signoff` of f903838
-(`release_14_2`); the third build's `make signoff` of e6c3837 compared each
-run's figures with these and passed (`release_14_3`). Where a cell holds two figures, they are the 850 MHz and
-the 935 MHz grade, side by side; one figure holds for both.
+command and the own checks in the fourth build's `make signoff` of e3fe34a
+(`release_14_4`), whose record check compared every run with
+`runs/signoff.csv` and passed. The base and ECO figures were first written
+by the second build of f903838 (`release_14_2`), with the same layouts; the
+metal revision's by its runs on the third build's checkout updated to
+cc3de4c (`release_14_4`). Where a cell holds two figures, they are the 850
+MHz and the 935 MHz grade, side by side; one figure holds for both.
 
 The specification's targets, which decide the sign-off:
 
@@ -102,16 +104,16 @@ The specification's targets, which decide the sign-off:
 | sign-off verdict, 850 / 935 MHz | SIGNOFF PASS | PASS / PASS | OPEN / OPEN on equiv alone (tool row) | PASS / PASS | OPEN / OPEN on equiv alone (tool row) | OPEN / OPEN on equiv alone (tool row) |
 | `clk` period, 850 / 935 MHz | 1,176 / 1,069 ps | | | | | |
 | setup at SS | 0 ps or more | +118.8 / +76.8 ps | +155.1 / +48.1 ps | +119.9 / +77.9 ps | +155.1 / +48.1 ps | +155.1 / +48.1 ps |
-| hold at FF | 0 ps or more | +14.7 ps | +9.3 ps | +14.7 ps | +9.3 ps | +9.3 ps |
+| hold at FF | 0 ps or more | +14.7 ps | +9.3 ps | +14.7 ps | +9.3 ps | +9.3 ps functional, +6.6 ps shift |
 | equivalence, own proof of the routed top | equivalent | | EQUIVALENT | EQUIVALENT | EQUIVALENT | EQUIVALENT |
-| flat timing, slices included | 0 ps or more | | setup +148.6 / +41.6 ps SS, hold +9.4 ps FF | | setup +145.6 / +38.6 ps SS, hold +9.4 ps FF | setup +147.9 / +40.9 ps SS, hold +9.4 ps FF |
-| insertion delay, flat | 595 ps (714 `clk_lite`) | | 480.5 ps SS, 325.4 ps FF `clk`; 465.8 ps SS `clk_lite` | | 480.9 ps SS `clk` | 480.8 ps SS `clk` |
-| skew, flat | 100 ps | 20 ps inside | 51.2 ps SS, 57.2 ps TT, 61.6 ps FF | | 50.7 ps SS, 56.7 ps TT, 61.3 ps FF | 50.6 ps SS, 56.7 ps TT, 61.2 ps FF |
+| flat timing, slices included | 0 ps or more | | setup +148.6 / +41.6 ps SS, hold +9.4 ps FF | | setup +145.6 / +38.6 ps SS, hold +9.4 ps FF | setup +148.1 / +41.1 ps SS, hold +9.4 ps FF (+6.2 ps shift) |
+| insertion delay, flat | 595 ps (714 `clk_lite`) | | 480.5 ps SS, 325.4 ps FF `clk`; 465.8 ps SS `clk_lite` | | 480.9 ps SS `clk` | 480.9 ps SS `clk` |
+| skew, flat | 100 ps | 20 ps inside | 51.2 ps SS, 57.2 ps TT, 61.6 ps FF | | 50.7 ps SS, 56.7 ps TT, 61.3 ps FF | 50.7 ps SS, 56.7 ps TT, 61.3 ps FF |
 | static IR drop | 1.0% slice, 2.0% top, 3% together | 0.657% / 0.722% | 1.558% / 1.711% (2.21% together at 850) | 0.657% / 0.722% | 1.564% / 1.719% | 1.564% / 1.719% |
 | power at SS, sustained workload | (estimate) | 33.6 / 37.0 mW, leakage 0.73 mW | 207.0 / 227.5 mW, leakage 0.113 mW | 33.8 / 37.1 mW | 207.9 / 228.4 mW | 207.9 / 228.4 mW |
 | DRC, LVS, detailed routing | clean | clean | clean | clean | clean | clean |
 | die area (locked goal) | 7,400 to 7,500 um2; 63,500 to 65,000 um2 | 7,449.5 um2 | 64,200.1 um2 | 7,449.5 um2 | 64,200.1 um2 | 64,200.1 um2 |
-| ECO allowance per slice | 200 added, 400 moved | | | 147 added, 54 moved | 15 added, 0 moved | 0 added, 0 moved, 0 resized |
+| ECO allowance per slice | 200 added, 400 moved | | | 147 added, 54 moved | 15 added, 0 moved | 0 added, 0 moved, 0 resized; 9 masks (M1 to M5, V1 to V4), 130 nets rerouted |
 | cells, planned size | 12,500 a slice, 16,500 top, about 110,000 placed | 12,513 synthesized, 13,923 placed | 15,936 synthesized, 22,427 placed (105,273 in all, spares left out) | 12,781 synthesized, 14,034 placed | 15,828 synthesized, 22,442 placed | 15,920 synthesized, 22,442 placed (as ECO) |
 | spare cells | (release 1.4) | 7 clusters, 70 cells, 8.57 um2 | 20 clusters, 272 cells, 30.27 um2 (0.94% of the cell area) | as base | as base | 80 used (76 gates, 3 flops, 1 hold buffer), tie cells aside |
 | SRAMs | 5 a slice, 30 in all | 5 | 30 in all | 5 | 30 in all | 30 in all |
@@ -214,15 +216,21 @@ spare cells left out):
 
 Weaknesses seen and not closed:
 
-- The metal fix changed shapes on every routing layer from M2 to M7 and
-  every via layer from V1 to V6, 12 masks. Limiting the router does not
-  lower that: a trial that held every other net and routed the 152 changed
-  nets on M2 to M5 alone still changed 12 layers (on 167 nets rather than
-  176), because the nets that the fix routes again lose their old wires,
-  and 12 of them, with the idle cells' own nets, ran on M5 to M7
-  (`runs/release_14_3.rst`). Fewer masks would need idle cells that keep
-  their inputs and wire edits that cut or extend a standing wire; neither
-  was written.
+- The metal fix changes 9 masks, M1 to M5 and V1 to V4 (13 before its
+  wires were edited, as the GDS comparison counts; the notes of the earlier
+  builds gave 12 from the router's shapes, which left out the via landings
+  on M1). M1 changes with every via onto a cell's pin; V4 and M5 only where
+  the two SLVERR ports are cut from their old tie net, whose M5 spine runs
+  48 nm from their pins, and three of its vias go (0.0005 um2 of M5). A fix
+  on M2 to M4 alone would need a cut there that keeps those vias with
+  enough M4 of their own; it was not written.
+- The edited wires leave dead ends: the router's `check_wiring` counts 28
+  faults on the metal revision (dead ends and overlapping shapes of one
+  net, on `s_axil_bresp[0]` and the spare tie nets among others) against 0
+  on the ECO revision. They are metal of their own nets, and the sign-off's
+  routing, DRC and LVS checks pass. The branch that joins the new load of
+  `net5348` runs 13 um from its anchor on the net's old tree, and the
+  top's wire grew by 1,025 um (`runs/release_14_4.rst`).
 - The metal fix reads only nets that registers, pins and macros drive, so
   it rebuilds the address decodes from the registers with 76 spare gates
   where the synthesized patch needed 49 cells. A first trial that reused
@@ -237,13 +245,14 @@ Weaknesses seen and not closed:
   would not rest on the estimate; it was not written, and the sign-off's
   electrical check is what catches a miss.
 - The 15 cells of the ECO revision that the metal fix replaces
-  (`eco_revision_join_0`, an OR2, and the logic behind it) stay in place
-  with their outputs open and their inputs on the tie net of the nearest
-  spare cluster, so the nets that fed them, six slices' `stat_word[16]`
-  among them, are routed again.
+  (`eco_revision_join_0`, an OR2, and the logic behind it) stay in place,
+  connected as they were, and drive nothing; they still load the nets that
+  fed them, as in the ECO revision.
 - Hold of the metal fix's new registers is estimated on placement before
-  routing, with 10 ps of room over the flow's margin; the routed figure is
-  the sign-off's.
+  routing, in the functional mode, with 10 ps of room over the flow's
+  margin; the routed figure is the sign-off's, and its worst is in the
+  shift mode: +6.6 ps into `u_regs.aw_bad_q`'s spare flop from
+  `s_axil_awvalid` (+7.4 ps with the fix routed whole).
 - The flat skew at SS rose from 37.5 ps (release 1.3) to 46.7 ps in the
   first release 1.4 build and 51.2 ps in this one (61.6 ps at FF, limit
   100 ps), while the top's own skew fell to 34.7 ps. Cause, from `make
@@ -311,7 +320,8 @@ minutes 21 seconds beside the metal top's two sign-off runs
 | `make eco-src`, `make eco-synth` | the ECO patch on a copy of the sources, and its synthesis |
 | `make eco-slice`, `make eco-top` | the layout ECO on the routed base databases |
 | `make metal-src`, `make metal-top-synth`, `make metal-spare-synth` | the metal patch after the ECO's on a copy of the sources, its synthesis, and its synthesis in spare cell kinds |
-| `make metal-top` | the metal fix on the ECO revision's routed top: spare mapping, rewiring, routing of the changed nets, and the report of spares used and layers changed |
+| `make metal-top` | the metal fix on the ECO revision's routed top: spare mapping, rewiring, the changed nets' wires edited on M2 to M4, and the reports of spares used, nets routed and masks changed |
+| `make metal-masks-images` | the pictures of the metal fix's changed shapes, into `runs/images` |
 | `make slice-check`, `make top-check` | constraint, floorplan and spare checks of a placed level |
 | `make top-layout-equiv`, `make eco-top-layout-equiv`, `make metal-top-layout-equiv` | the routed top of each revision proved against its synthesized netlist |
 | `make signoff` | all three revisions of every level from the sources, the ten whole sign-off runs (both grades side by side) and the own checks of each revision and grade; `SIGNOFF_OPTIONS=--record` records the figures after a layout change |

@@ -322,3 +322,12 @@ views of all three revisions in 44 s. After both, the clone was updated to
 commit changes ``flow/metal_layout.mk``, whose content the metal layout's
 stage hashes, the stage ran again first; the metal top's DEF came out
 identical by hash (``1c7036263b001449``) and the mask count the same.
+
+CI
+==
+
+From a fresh clone of 39b5c6a with an empty ``HOME`` (``env -i`` with the
+machine's ``PATH`` and kit variables), on an otherwise idle machine,
+``.ci/run`` printed ``11 passed, 0 failed`` (the source steps) and ``6
+passed, 0 failed`` (the layout steps) and exited 0 after 646 s. Later
+commits change documents only.

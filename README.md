@@ -305,11 +305,10 @@ revisions. The layout group takes the slice through global placement with
 its constraint, floorplan and spare checks, proves that netlist equal to
 the RTL, runs the early sign-off of both levels in both grades and the
 top's spare check, and shifts patterns through every scan chain. From a
-fresh clone of 3e8fcc6 with an empty `HOME`, on an otherwise idle machine,
-`.ci/run` printed `11 passed, 0 failed` and `6 passed, 0 failed` in 9
-minutes 41 seconds (`runs/release_14_3.rst`); the clone of f903838 took 18
-minutes 21 seconds beside the metal top's two sign-off runs
-(`runs/release_14_2.rst`).
+fresh clone of 39b5c6a with an empty `HOME`, on an otherwise idle machine,
+`.ci/run` printed `11 passed, 0 failed` and `6 passed, 0 failed` and exited
+0 after 646 s, 10 minutes 46 seconds (`runs/release_14_4.rst`); the clone
+of 3e8fcc6 took 9 minutes 41 seconds (`runs/release_14_3.rst`).
 
 | target | what it does |
 |---|---|

@@ -1,9 +1,11 @@
 // Tile dispatcher. Each descriptor goes, in order, to a holding register of
 // the slice it names, tagged with the bit of its picture; at most two
-// pictures are open and the reduction learns each picture's number at its
-// first tile and its tile count when its last tile leaves. A pending
-// candidate set is taken at the first point where no picture takes more
-// tiles, every open picture has all its totals and the init sweep has drained.
+// pictures are open, and a picture keeps its bit until the last beat of its
+// result has been transferred at m_res. The reduction learns each picture's
+// number at its first tile and its tile count when its last tile leaves. A
+// pending candidate set is taken at the first point where no picture takes
+// more tiles, every open picture has all its totals and the init sweep has
+// drained.
 module cre_dispatcher
   import cre_pkg::*;
 (
@@ -30,6 +32,7 @@ module cre_dispatcher
   output logic [7:0]        pic_count,
   input  logic [1:0]        pic_complete,
   input  logic [1:0]        pic_done,
+  input  logic [1:0]        pic_sent,
 
   // candidate set
   input  logic              set_write,
@@ -47,6 +50,7 @@ module cre_dispatcher
   logic [NSLICE-1:0] tile_valid_q;
   logic [NSLICE-1:0] tile_pic_q;
   logic [1:0]        open_q;
+  logic [1:0]        unsent_q;
   logic              newest_q;
   logic              accepting_q;
   logic [7:0]        tiles_q;
@@ -111,7 +115,7 @@ module cre_dispatcher
     last_tile = 1'b0;
     if (desc_valid && !early_close && slot_free) begin
       if (opens) begin
-        dispatch = ~open_q[new_bit] & ~pending_q;
+        dispatch = ~open_q[new_bit] & ~unsent_q[new_bit] & ~pending_q;
         last_tile = (new_tiles == 8'd1);
       end else begin
         dispatch = 1'b1;
@@ -139,14 +143,17 @@ module cre_dispatcher
     end
   end
 
-  // picture tracking
+  // picture tracking: open_q until the picture's result is formed, then
+  // unsent_q until its last beat has been transferred at m_res
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_q <= '0;
+      unsent_q <= '0;
       newest_q <= 1'b1;
       accepting_q <= 1'b0;
     end else begin
       open_q <= open_q & ~pic_done;
+      unsent_q <= (unsent_q | pic_done) & ~pic_sent;
       if (dispatch && opens) begin
         open_q[new_bit] <= 1'b1;
         newest_q <= new_bit;
@@ -224,7 +231,7 @@ module cre_dispatcher
       idle_q <= 1'b0;
       bad_q <= 1'b0;
     end else begin
-      idle_q <= ~|open_q & ~desc_valid & ~|tile_valid_q & ~|slice_busy;
+      idle_q <= ~|open_q & ~|unsent_q & ~desc_valid & ~|tile_valid_q & ~|slice_busy;
       if (clear_sticky) begin
         bad_q <= 1'b0;
       end else if (dispatch && bad) begin

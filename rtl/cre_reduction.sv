@@ -27,6 +27,7 @@ module cre_reduction
   input  logic [7:0]                pic_count,
   output logic [1:0]                pic_complete,
   output logic [1:0]                pic_done,
+  output logic [1:0]                pic_sent,
 
   // result pins
   output logic [127:0]              m_res_tdata,
@@ -390,18 +391,25 @@ module cre_reduction
 
   // results sent and the sticky overflow
   // The last-beat handshake is registered before it counts, so that
-  // m_res_tready goes straight into a register.
+  // m_res_tready goes straight into a register. Results leave in the order
+  // in which they were formed, alternating between the two picture bits, so
+  // sent_bit_q names the picture whose last beat sent_q reports.
   logic        sent_q;
+  logic        sent_bit_q;
   logic [31:0] pictures_q;
   logic        overflow_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sent_q <= 1'b0;
+      sent_bit_q <= 1'b0;
       pictures_q <= '0;
       overflow_q <= 1'b0;
     end else begin
       sent_q <= res_valid & res_ready & res_beat[128];
+      if (sent_q) begin
+        sent_bit_q <= ~sent_bit_q;
+      end
       if (clear_counters) begin
         pictures_q <= '0;
       end else if (sent_q) begin
@@ -417,6 +425,7 @@ module cre_reduction
 
   assign pic_complete = complete_q;
   assign pic_done = done_q;
+  assign pic_sent = sent_q ? (sent_bit_q ? 2'b10 : 2'b01) : 2'b00;
   assign pictures = pictures_q;
   assign overflow = overflow_q;
 

@@ -118,6 +118,7 @@ module cre_top
   logic [7:0]  pic_count;
   logic [1:0]  pic_complete;
   logic [1:0]  pic_done;
+  logic [1:0]  pic_sent;
   logic [12:0] cand_set;
   logic [12:0] cand_active;
   logic        set_write;
@@ -169,6 +170,7 @@ module cre_top
     .pic_count     (pic_count),
     .pic_complete  (pic_complete),
     .pic_done      (pic_done),
+    .pic_sent      (pic_sent),
     .set_write     (set_write),
     .cand_set      (cand_set),
     .cand_active   (cand_active),
@@ -245,6 +247,7 @@ module cre_top
     .pic_count      (pic_count),
     .pic_complete   (pic_complete),
     .pic_done       (pic_done),
+    .pic_sent       (pic_sent),
     .m_res_tdata    (m_res_tdata),
     .m_res_tvalid   (m_res_tvalid),
     .m_res_tready   (m_res_tready),

@@ -37,6 +37,7 @@ module cre_reduction_tb;
   logic [7:0]                pic_count = '0;
   logic [1:0]                pic_complete;
   logic [1:0]                pic_done;
+  logic [1:0]                pic_sent;
   logic [127:0]              m_res_tdata;
   logic                      m_res_tvalid;
   logic                      m_res_tready = 0;
@@ -63,6 +64,7 @@ module cre_reduction_tb;
     .pic_count      (pic_count),
     .pic_complete   (pic_complete),
     .pic_done       (pic_done),
+    .pic_sent       (pic_sent),
     .m_res_tdata    (m_res_tdata),
     .m_res_tvalid   (m_res_tvalid),
     .m_res_tready   (m_res_tready),
@@ -167,6 +169,10 @@ module cre_reduction_tb;
   logic [127:0] held_data;
   logic         held_last;
   bit           held = 0;
+  // picture bits of formed results not yet sent, and the sent pulse due in
+  // this cycle: one cycle after the last beat's transfer at m_res
+  bit           formed_bits [$];
+  logic [1:0]   sent_due = '0;
 
   always @(negedge clk) begin
     cycle++;
@@ -174,14 +180,19 @@ module cre_reduction_tb;
       taken[s] = tot_valid[s] && tot_ready[s] === 1'b1;
     end
     if (rst_n) begin
-      if ($isunknown({tot_ready, m_res_tvalid, pic_done, pic_complete, overflow, pictures})) begin
+      if ($isunknown({tot_ready, m_res_tvalid, pic_done, pic_sent, pic_complete, overflow, pictures})) begin
         fail("a control output is unknown");
       end
       for (int p = 0; p < 2; p++) begin
         if (pic_done[p] === 1'b1) begin
           bit_busy[p] = 0;
+          formed_bits.push_back(p[0]);
         end
       end
+      if (pic_sent !== sent_due) begin
+        fail($sformatf("pic_sent is %b, expected %b", pic_sent, sent_due));
+      end
+      sent_due = '0;
 
       // result beats, and a held beat that must not change
       if (held && (m_res_tvalid !== 1'b1 || m_res_tdata !== held_data || m_res_tlast !== held_last)) begin
@@ -207,6 +218,12 @@ module cre_reduction_tb;
         if (result_beat == RESULT_BEATS) begin
           result_beat = 0;
           results++;
+          if (formed_bits.size() == 0) begin
+            fail("a result's last beat left before its picture's result was formed");
+          end else begin
+            sent_due = formed_bits[0] ? 2'b10 : 2'b01;
+            void'(formed_bits.pop_front());
+          end
         end
       end
     end

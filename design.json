@@ -66,7 +66,8 @@
    "+test=counters",
    "+test=reset",
    "+test=regs",
-   "+test=logfull"
+   "+test=logfull",
+   "+test=heldresult"
   ]
  },
  "spec": "doc/spec.rst",

@@ -588,6 +588,9 @@ class CreModel:
         tiles = []
         slice_ready = [0] * NSLICE
         time = 0
+        # pictures alternate between the two bits across runs too, so the
+        # first picture of this run takes the bit that the reduction opens next
+        first_bit = self.reduction.next_bit
 
         for index, word in enumerate(descriptors):
             while writes and writes[0][0] <= index:
@@ -633,7 +636,7 @@ class CreModel:
             newest["dispatched"] += 1
             newest["finishes"].append(finish)
             tiles.append(TileRecord(index, slice_index, len(pictures) - 1,
-                                    (len(pictures) - 1) % 2, newest["cset"], result, finish))
+                                    (first_bit + len(pictures) - 1) % 2, newest["cset"], result, finish))
 
         while writes:
             self.write_cand_set(writes.popleft()[1])

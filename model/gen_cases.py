@@ -527,8 +527,20 @@ def run_logfull(ncand):
     return run
 
 
+def run_heldresult(ncand):
+    rng = random.Random(1112)
+    run = Run("heldresult", "a picture of one tile of 30 coded beats on slice 2, then eight one-tile pictures "
+                            "on slices 0 to 5, 0 and 1 offered back to back, for a result held on m_res")
+    sources = [ContextSource(random.Random(rng.getrandbits(32))) for _ in range(NSLICE)]
+    run.picture(0x0700, [2], lambda k, _: coded_tile(sources[k], [8, 8, 8, 6]))
+    run.new_phase()
+    for position, k in enumerate([0, 1, 2, 3, 4, 5, 0, 1]):
+        run.picture(0x0701 + position, [k], lambda k, _: traffic_tile(sources[k], 10, 3, 5))
+    return run
+
+
 RUNS = [run_workload, run_shortctu, run_backpressure, run_hazards, run_sizes,
-        run_order, run_candset, run_counters, run_reset, run_regs, run_logfull]
+        run_order, run_candset, run_counters, run_reset, run_regs, run_logfull, run_heldresult]
 
 
 def build_runs(ncand):

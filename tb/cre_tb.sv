@@ -607,6 +607,23 @@ module cre_tb;
     end
   endfunction
 
+  // Hold of m_res after a number of result beats, for the held-result run.
+  // The bench counts the beats transferred at m_res; when the count reaches
+  // res_hold_at, the scoreboard's ready percent drops to 0, which it applies
+  // from the next drive point on, so exactly res_hold_at beats are
+  // transferred until the run lets m_res go again. -1 holds nothing.
+  int res_hold_at = -1;
+  int res_taken = 0;
+
+  always @(negedge clk) begin
+    if (m_res_tvalid === 1'b1 && m_res_tready) begin
+      res_taken++;
+      if (res_taken == res_hold_at) begin
+        res_ready_percent = 0;
+      end
+    end
+  end
+
   // register access
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data,
                            input logic [3:0] strobe = 4'hF);
@@ -1175,6 +1192,78 @@ module cre_tb;
   task automatic run_logfull();
     run_case(0);
     check_held();
+  endtask
+
+  // A result held on m_res. A picture counts as sent, for STATUS.idle, for
+  // PICTURES and for the limit of two open pictures, only once the last beat
+  // of its result has been transferred. Phase 0: one picture of one tile,
+  // m_res held after three and then after four of its five beats, STATUS and
+  // PICTURES read each time the hold has stood for HELD_WAIT cycles. Phase 1:
+  // eight one-tile pictures offered back to back with m_res held after four
+  // beats of the first result, so two pictures are open, the descriptor port
+  // holds the next two, and no more may be taken at s_desc.
+  localparam int HELD_WAIT = 300;
+  localparam int HELD_OFFER_CYCLES = 3000;
+  localparam int HELD_DESC_TAKEN = 4;
+
+  task automatic run_heldresult();
+    logic [31:0] status;
+    logic [31:0] count;
+    int desc_before;
+    int res_before;
+    if (phases != 2) begin
+      fail($sformatf("the held-result case has %0d phases, expected 2", phases));
+    end
+    res_taken = 0;
+    res_hold_at = 3;
+    start_traffic();
+    for (int beats = 3; beats < 1 + NCAND / 4; beats++) begin
+      res_hold_at = beats;
+      res_ready_percent = 100;
+      while (res_taken < beats) begin
+        @(negedge clk);
+      end
+      repeat (HELD_WAIT) @(negedge clk);
+      if (res_taken != beats) begin
+        fail($sformatf("m_res took %0d beats while held after %0d", res_taken, beats));
+      end
+      read_status(status);
+      reg_read(ADDR_PICTURES, count);
+      if (status[1]) begin
+        fail($sformatf("STATUS %h reads idle with %0d of the result's %0d beats transferred", status, beats,
+                       1 + NCAND / 4));
+      end
+      if (count != 0) begin
+        fail($sformatf("PICTURES %0d with %0d of the result's %0d beats transferred", count, beats,
+                       1 + NCAND / 4));
+      end
+    end
+    res_hold_at = -1;
+    res_ready_percent = 100;
+    finish_phase(0, 0);
+
+    desc_before = desc_sent;
+    res_before = res_taken;
+    res_hold_at = res_taken + 4;
+    next_phase(1);
+    repeat (HELD_OFFER_CYCLES) @(negedge clk);
+    if (res_taken != res_hold_at) begin
+      fail($sformatf("m_res took %0d beats in phase 1 while held after 4", res_taken - res_before));
+    end
+    if (desc_sent - desc_before != HELD_DESC_TAKEN) begin
+      fail($sformatf("%0d descriptors taken in %0d cycles while the oldest result's last beat waits, expected %0d",
+                     desc_sent - desc_before, HELD_OFFER_CYCLES, HELD_DESC_TAKEN));
+    end
+    read_status(status);
+    if (status[1]) begin
+      fail($sformatf("STATUS %h reads idle with two pictures open", status));
+    end
+    note($sformatf("held result: %0d descriptors taken in phase 1 with m_res held after 4 beats",
+                   desc_sent - desc_before));
+    res_hold_at = -1;
+    res_ready_percent = 100;
+    wait_case_done();
+    check_end_state(0);
   endtask
 
   // Counter reads while the counters count. The first tile of every slice
@@ -1750,6 +1839,7 @@ module cre_tb;
         "shortctu": run_shortctu();
         "counters": run_counters();
         "logfull": run_logfull();
+        "heldresult": run_heldresult();
         "regs": run_regs();
         "reset": run_reset();
         "backpressure", "hazards", "stalls", "sizes", "order", "candset": run_case(0);

@@ -24,6 +24,7 @@ include tests/unit.mk
 include flow/targets.mk
 include tests/scan.mk
 include flow/flat.mk
+include flow/handoff.mk
 
 .PHONY: all ci model-test cases cases-check designs designs-check function-935 function-slice function-top signoff signoff-slice signoff-top release \
   release-slice release-top release-eco-slice release-eco-top \
@@ -265,7 +266,8 @@ targets-metal:
 
 # Hand-off views of every revision and level: GDS, DEF, LEF, Liberty per
 # corner, netlist, SPEF, and the function SDC of each speed grade with the
-# shift SDC. The metal revision's slices are the ECO revision's files.
+# shift SDC, each written whole from a timing session of the layout and
+# checked. The metal revision's slices are the ECO revision's files.
 HANDOFF := build/handoff
 ECO_TOP_VIEWS := $(ECO_LAYOUT_TOP)/views
 ECO_TOP_VIEW_FILES := $(ECO_TOP_VIEWS)/cre_top.lef $(ECO_TOP_VIEWS)/cre_top_slow.lib \
@@ -282,7 +284,7 @@ $(ECO_TOP_VIEW_FILES) &: $(ECO_LAYOUT_TOP_RESULTS)/6_final.def flow/scripts/top_
 eco-top-views: $(ECO_TOP_VIEW_FILES)
 
 views: slice-final slice-views top-final top-gds top-views eco-slice eco-slice-views eco-top eco-top-views \
-  metal-top metal-top-views
+  metal-top metal-top-views $(FLAT_SEQ_LIBS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/base/cre_slice $(HANDOFF)/base/cre_top $(HANDOFF)/eco/cre_slice $(HANDOFF)/eco/cre_top \
 	  $(HANDOFF)/metal/cre_slice $(HANDOFF)/metal/cre_top
@@ -294,18 +296,16 @@ views: slice-final slice-views top-final top-gds top-views eco-slice eco-slice-v
 	  $(ECO_LAYOUT_SLICE)/final.spef $(ECO_SLICE_VIEW_FILES) $(HANDOFF)/eco/cre_slice/
 	cp $(ECO_LAYOUT_TOP)/final.gds $(ECO_LAYOUT_TOP)/final.def $(ECO_LAYOUT_TOP)/final.v \
 	  $(ECO_LAYOUT_TOP)/final.spef $(ECO_TOP_VIEW_FILES) $(HANDOFF)/eco/cre_top/
-	cp $(HANDOFF)/eco/cre_slice/* $(HANDOFF)/metal/cre_slice/
 	cp $(METAL_LAYOUT_TOP)/final.gds $(METAL_LAYOUT_TOP)/final.def $(METAL_LAYOUT_TOP)/final.v \
 	  $(METAL_LAYOUT_TOP)/final.spef $(METAL_TOP_VIEW_FILES) $(HANDOFF)/metal/cre_top/
-	for revision in base eco metal; do for level in cre_slice cre_top; do \
-	  cp constraints/$$level/shift.sdc $(HANDOFF)/$$revision/$$level/; \
-	  for grade in 850:$(GRADE_850_PERIOD) 935:$(GRADE_935_PERIOD); do \
-	    { echo "# $$level, mode func, $${grade%%:*} MHz speed grade: clk at $${grade##*:} ps"; \
-	      echo "set ::env(CRE_CLK_PERIOD) $${grade##*:}"; cat constraints/$$level/func.sdc; } \
-	      > $(HANDOFF)/$$revision/$$level/func_$${grade%%:*}.sdc; \
-	  done; \
-	done; done
+	$(call handoff_level,base,cre_slice,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,)
+	$(call handoff_level,base,cre_top,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(SLICE_VIEWS))
+	$(call handoff_level,eco,cre_slice,$(ECO_LAYOUT_SLICE)/final.odb,$(ECO_LAYOUT_SLICE)/final.spef,)
+	$(call handoff_level,eco,cre_top,$(ECO_LAYOUT_TOP)/final.odb,$(ECO_LAYOUT_TOP)/final.spef,$(ECO_LAYOUT_SLICE_VIEWS))
+	$(call handoff_level,metal,cre_top,$(METAL_LAYOUT_TOP)/final.odb,$(METAL_LAYOUT_TOP)/final.spef,$(ECO_LAYOUT_SLICE_VIEWS))
+	cp $(HANDOFF)/eco/cre_slice/* $(HANDOFF)/metal/cre_slice/
 	ls -l $(HANDOFF)/*/*
+	$(MAKE) --no-print-directory handoff-check
 
 clean:
 	rm -rf build/*

@@ -92,11 +92,17 @@ changes nothing. After ``rst_n`` rises the block leaves reset in this order:
    reset two cycles later, behind their reset pipeline.
 3. ``lite_clk`` starts two ``clk`` cycles after the block reset ends.
 
-While the block is in reset every ready output is 0, ``m_res_tvalid`` and
-``m_log_tvalid`` are 0, and ``lite_clk`` is stopped low. An AXI4-Lite
-transfer that the master started earlier and still holds is taken at the
-first ``lite_clk`` edge after the reset. The cycle counts are given in
-*antakya-cre block specification*, section "Reset".
+From a few ``clk`` cycles after ``rst_n`` falls until the block leaves reset,
+every ready output, ``m_res_tvalid`` and ``m_log_tvalid`` are 0 and
+``lite_clk`` is stopped low. The edge counts are given in *antakya-cre block
+specification*, section "Reset".
+
+A reset drops every AXI4-Lite transaction of which the address or the data
+has been taken, with its response. The master must therefore be reset with
+the block, by a reset that acts without ``lite_clk`` edges, or drop such a
+transaction itself when ``rst_n`` falls. An offer of a transaction of which
+nothing has been taken may be held across the reset and is taken at the
+first ``lite_clk`` edge after it.
 
 Port timing
 ===========
@@ -272,10 +278,18 @@ Liberty      the timing model of ``cre_top`` at SS (0.63 V, 100 C), TT
              (0.70 V, 25 C) and FF (0.77 V, 0 C)
 netlist      the gate-level Verilog of ``cre_top`` and ``cre_slice``
 SPEF         the parasitics of ``cre_top`` and ``cre_slice``
-SDC          the constraints of ``cre_top`` in mode ``func`` for each grade
-             (``func_850.sdc``, ``func_935.sdc``, each setting its ``clk``
-             period) and in mode ``shift`` (``shift.sdc``, 100 MHz in both)
+SDC          the constraints of ``cre_top`` and ``cre_slice`` in mode
+             ``func`` for each grade (``func_850.sdc``, ``func_935.sdc``) and
+             in mode ``shift`` (``shift.sdc``, 100 MHz in both)
 ===========  ==================================================================
+
+Each SDC stands alone. It is written by ``write_sdc`` from a timing session
+of the level's routed layout at SS, TT and FF with the clock tree built, and
+sets the clocks propagated. The stream budgets name a ``-reference_pin``, the
+clock pin of a register near the mean clock arrival at the registers at
+every corner, so they count from the mean as in sign-off. ``make views``
+reads every SDC at SS and FF with the hand-off DEF and SPEF and fails if
+a reference pin lies more than 5 ps from the mean.
 
 The SRAMs' Liberty is typical only. Their arcs in the SS and FF views are
 derated by 10% and are estimates.
@@ -433,14 +447,19 @@ Known limits
   than about six beats per CTU fill the logs and hold the slices, and the bin
   rate falls with them. The block has one 64-bit log port and one row per
   CTU, so no buffer removes this.
+* ``m_log`` must be drained independently of ``m_res``, because a picture's
+  result waits for tiles that wait for room in their slice's log.
 * In the base revision a slice loses a cycle when a bin reuses the context of
   the bin two places earlier and the bin between has another context. The
   ECO revision removes this stall.
 * At most two pictures are open at once. The first descriptor of a third
-  picture is held on ``s_desc`` until the oldest picture's result has been
-  sent, so a held ``m_res`` stops the descriptors in time.
-* A new candidate set is taken at the first descriptor of the next picture,
-  which waits until every earlier tile has sent its totals.
+  picture is held in the descriptor port's two-entry buffer, with the one
+  after it, and ``s_desc_tready`` stays 0 until the oldest picture's result
+  has been sent, so a held ``m_res`` stops the descriptors in time.
+* A pending candidate set is taken as soon as no picture expects tiles,
+  every open picture has all its tile totals and no slice is loading
+  contexts. Until then every descriptor that would open a picture, with or
+  without ``first``, is held.
 * Tile and picture totals saturate at 2^32 - 1 and set the result's overflow
   flag and ``STATUS.overflow``.
 * A metal fix in a slice can use about six gates and two flops at one site,

@@ -123,7 +123,9 @@ code        counter     width   counts
 ==========  ==========  ======  ==================================================
 0           ``BINS``    32      context-coded bins retired
 1           ``SPAN``    32      cycles from first to last retirement, per tile,
-                                summed
+                                summed. It grows at each retirement by the
+                                cycles since the tile's previous one, and by 1
+                                at the tile's first
 2           ``STALLS``  32      cycles held by the stall rule, 0 in the ECO
                                 and metal revisions
 3           ``HOLDS``   32      cycles held by a full log
@@ -154,9 +156,11 @@ address    name              type  content
 0x010      ``CAND_SET``      RW    shadow candidate set, see below
 0x014      ``CAND_ACTIVE``   RO    the set in use, same layout
 0x018      ``STATUS``        RO    see below
-0x01C      ``CONTROL``       WO    bit 0 clears the counters, bit 1 clears the
-                                   sticky bits of ``STATUS``; reads 0
-0x020      ``PICTURES``      RO    picture results sent, wraps at 2^32
+0x01C      ``CONTROL``       WO    bit 0 clears the counters and ``PICTURES``,
+                                   bit 1 clears the sticky bits of ``STATUS``.
+                                   Reads 0
+0x020      ``PICTURES``      RO    picture results sent, counted at the
+                                   transfer of the last beat, wraps at 2^32
 0x040+16k  ``BINS[k]``       RO    counter ``BINS`` of slice ``k``
 0x044+16k  ``SPAN[k]``       RO    counter ``SPAN`` of slice ``k``
 0x048+16k  ``STALLS[k]``     RO    counter ``STALLS`` of slice ``k``
@@ -183,9 +187,12 @@ bits     field            meaning
 =======  ===============  ============================================
 0        ``pending``      a written set waits to be taken
 1        ``idle``         no tile loading, running or sending totals,
-                          no open picture and no descriptor waiting
+                          no open picture and no descriptor waiting. A
+                          picture is open until the last beat of its
+                          result has been transferred at ``m_res``
 2        ``bad_slice``    sticky: a descriptor named slice 6 or 7
-3        ``overflow``     sticky: a picture result had its overflow flag
+3        ``overflow``     sticky: set when a picture result with its
+                          overflow flag is formed
 13:8     ``busy``         ``stat_busy`` of slices 0 to 5
 31:14    0
 =======  ===============  ============================================
@@ -276,7 +283,8 @@ row says otherwise.
      - OKAY
      - OKAY
    * - write of ``CONTROL``
-     - bit 0 clears the counters, bit 1 the sticky bits of ``STATUS``
+     - bit 0 clears the counters and ``PICTURES``, bit 1 the sticky bits of
+       ``STATUS``
      - OKAY
      - OKAY
      - OKAY
@@ -386,6 +394,10 @@ are never held, ``SPAN`` is ``BINS + STALLS`` in the base revision and
 Where requests meet
 ===================
 
+In the rows on register writes, E is the ``clk`` edge at the same time as
+the ``lite_clk`` edge at which the last of the write's address and data is
+taken. A ``CAND_SET`` write sets ``STATUS.pending`` at ``clk`` edge E + 4.
+
 ======================================  ===================================================
 case                                    outcome
 ======================================  ===================================================
@@ -399,6 +411,13 @@ descriptor for a busy slice             the descriptor stream is held until that
 picture whose tiles complete out of     sums are kept per picture bit; results leave in
 order                                   picture order
 configuration write while busy          held in ``CAND_SET`` and taken between pictures
+``CAND_SET`` write, first descriptor    the picture uses the new set if its opening
+                                        descriptor is taken at ``s_desc`` at ``clk``
+                                        edge E + 4 or later, or is held past E + 4
+                                        for a busy slice or the picture limit.
+                                        Otherwise it uses the old set
+``CONTROL`` write and a later read      ``PICTURES`` and the sticky bits clear at
+                                        ``clk`` edge E + 4, the counters at E + 5
 log rows of several slices in one       round robin from the slice after the last served.
 cycle                                   Reset makes slice 0 the last served, so slice 1
                                         goes first. Only a row that is taken moves the

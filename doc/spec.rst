@@ -234,7 +234,9 @@ robin from the slice after the last served.
 At most two pictures are open at once. The dispatcher tags each tile with a
 picture bit, and the reduction keeps two sets of ``NCAND`` sums and two tile
 counts. The first descriptor of a third picture is held until the oldest open
-picture has sent its result. Picture sums are 32 bits and saturate. The
+picture has sent its result. A picture stays open, for this limit and for
+``STATUS.idle``, until the last beat of its result has been transferred at
+``m_res``, the transfer that ``PICTURES`` counts. Picture sums are 32 bits and saturate. The
 overflow flag of a picture is set when a tile carried one or when a picture
 sum saturated.
 
@@ -293,13 +295,14 @@ Candidate set
 =============
 
 Software writes the set to ``CAND_SET``, a shadow register. The set then
-stands pending (``STATUS.pending``). The init engine takes it only between
-pictures: while a set is pending, the dispatcher holds the next descriptor
-with ``first`` until every earlier tile has sent its totals and every slice
-has finished its context load. It then copies the set into ``CAND_ACTIVE``,
-clears ``pending`` and lets the descriptor go. A set written when the block is
-idle is taken at once. A picture therefore never mixes two sets, and a pending
-set is taken no later than the first descriptor of the next picture.
+stands pending (``STATUS.pending``). A pending set is taken as soon as no
+picture expects tiles, every open picture has all its tile totals and no
+slice is loading contexts. Until then every descriptor that would open a
+picture, with or without ``first``, is held. The take waits neither for a
+descriptor nor for a result to leave ``m_res``. The dispatcher copies the set
+into ``CAND_ACTIVE``, which the init engine uses, and clears ``pending``. A
+set written when the block is idle is taken at once. A picture therefore
+never mixes two sets.
 
 Init engine
 ===========
@@ -492,21 +495,26 @@ Every functional clock gate is enabled while the block reset is asserted, so
 that gated registers see it. The slices' reset input ``rst_n`` is synchronous.
 The kit's scan flops have no asynchronous reset.
 
-While the block reset is asserted every ready output is 0, ``m_res_tvalid``
-and ``m_log_tvalid`` are 0, and ``lite_clk`` is stopped. The AXI4-Lite readies
-come from ``clk_lite`` registers, which cannot be reset while that clock is
-stopped, so they are forced to 0 at the pins by the reset of the ``clk_lite``
-domain. That reset falls one ``clk`` cycle after the synchronized reset has
-closed the ``lite_clk`` gate, and on release the readies stay low until the
-``clk_lite`` edge two cycles before ``lite_clk`` starts, so no ``lite_clk``
-edge meets a change that it makes. The path from it to the pins carries a
-false path in the constraints for that reason, and the testbench assertion
-``lite_ready_quiet`` checks it in every run.
-The ``clk_lite`` registers leave reset one ``clk`` cycle before the ``clk``
-logic, so that a transfer held across the reset is taken at the first
-``lite_clk`` edge. No port accepts a
-transfer in reset. A transfer that the AXI4-Lite master started before the
-reset and still holds is taken at the first ``lite_clk`` edge after it.
+Counting the first ``clk`` edge after ``rst_n`` falls as edge 1, ``lite_clk``
+has no rising edge from edge 3, the AXI4-Lite readies are 0 from edge 4, and
+every other ready, ``m_res_tvalid`` and ``m_log_tvalid`` are 0 from edge 5
+until the block leaves reset. A transfer at an earlier edge is lost with the
+reset. The AXI4-Lite readies come from ``clk_lite`` registers, which cannot
+be reset while that clock is stopped, so they are forced to 0 at the pins by
+the reset of the ``clk_lite`` domain. That reset falls one ``clk`` cycle after
+the synchronized reset has closed the ``lite_clk`` gate, and on release the
+readies stay low until the ``clk_lite`` edge two cycles before ``lite_clk``
+starts, so no ``lite_clk`` edge meets a change that it makes. The path from
+it to the pins carries a false path in the constraints for that reason, and
+the testbench assertion ``lite_ready_quiet`` checks it in every run.
+
+A reset drops every AXI4-Lite transaction of which the address or the data
+has been taken, with its response. The master must therefore be reset with
+the block, by a reset that acts without ``lite_clk`` edges, or drop such a
+transaction itself when ``rst_n`` falls. An offer of a transaction of which
+nothing has been taken may be held across the reset and is taken at the
+first ``lite_clk`` edge after it, because the ``clk_lite`` registers leave
+reset one ``clk`` cycle before the ``clk`` logic.
 
 The minimum length of a low pulse on ``rst_n`` is four ``clk`` cycles. The
 release sequence itself counts the divider edges and the reset pipeline, so a

@@ -67,8 +67,7 @@
    "+test=counters",
    "+test=reset",
    "+test=regs",
-   "+test=logfull",
-   "+test=heldresult"
+   "+test=logfull"
   ]
  },
  "spec": "doc/spec.rst",

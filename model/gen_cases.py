@@ -249,13 +249,22 @@ def run_shortctu(ncand):
 
 def run_backpressure(ncand):
     rng = random.Random(1103)
-    run = Run("backpressure", "normal traffic for random holds of the outputs, three pictures")
+    run = Run("backpressure", "normal traffic for random holds of the outputs, three pictures, then a result "
+                              "held on m_res: a picture of one tile of 30 coded beats on slice 2, and eight one-tile "
+                              "pictures on slices 0 to 5, 0 and 1 offered back to back")
     sources = [ContextSource(random.Random(rng.getrandbits(32))) for _ in range(NSLICE)]
     layout = [(0x0030, [0, 1, 2, 3, 4, 5], 250), (0x0031, [2, 3, 4, 5], 300), (0x0032, [5, 4, 3, 2, 1, 0], 200)]
     for number, slices, beats in layout:
         run.picture(number, slices,
                     lambda k, _, beats=beats: traffic_tile(sources[k], beats + rng.randint(-40, 40), 4, 20, 0.1, True),
                     rng)
+
+    # held result, one phase for each of its two parts
+    run.new_phase()
+    run.picture(0x0700, [2], lambda k, _: coded_tile(sources[k], [8, 8, 8, 6]))
+    run.new_phase()
+    for position, k in enumerate([0, 1, 2, 3, 4, 5, 0, 1]):
+        run.picture(0x0701 + position, [k], lambda k, _: traffic_tile(sources[k], 10, 3, 5))
     return run
 
 
@@ -527,20 +536,8 @@ def run_logfull(ncand):
     return run
 
 
-def run_heldresult(ncand):
-    rng = random.Random(1112)
-    run = Run("heldresult", "a picture of one tile of 30 coded beats on slice 2, then eight one-tile pictures "
-                            "on slices 0 to 5, 0 and 1 offered back to back, for a result held on m_res")
-    sources = [ContextSource(random.Random(rng.getrandbits(32))) for _ in range(NSLICE)]
-    run.picture(0x0700, [2], lambda k, _: coded_tile(sources[k], [8, 8, 8, 6]))
-    run.new_phase()
-    for position, k in enumerate([0, 1, 2, 3, 4, 5, 0, 1]):
-        run.picture(0x0701 + position, [k], lambda k, _: traffic_tile(sources[k], 10, 3, 5))
-    return run
-
-
 RUNS = [run_workload, run_shortctu, run_backpressure, run_hazards, run_sizes,
-        run_order, run_candset, run_counters, run_reset, run_regs, run_logfull, run_heldresult]
+        run_order, run_candset, run_counters, run_reset, run_regs, run_logfull]
 
 
 def build_runs(ncand):

@@ -607,7 +607,7 @@ module cre_tb;
     end
   endfunction
 
-  // Hold of m_res after a number of result beats, for the held-result run.
+  // Hold of m_res after a number of result beats, for the backpressure run.
   // The bench counts the beats transferred at m_res; when the count reaches
   // res_hold_at, the scoreboard's ready percent drops to 0, which it applies
   // from the next drive point on, so exactly res_hold_at beats are
@@ -1194,38 +1194,46 @@ module cre_tb;
     check_held();
   endtask
 
-  // A result held on m_res. A picture counts as sent, for STATUS.idle, for
-  // PICTURES and for the limit of two open pictures, only once the last beat
-  // of its result has been transferred. Phase 0: one picture of one tile,
-  // m_res held after three and then after four of its five beats, STATUS and
-  // PICTURES read each time the hold has stood for HELD_WAIT cycles. Phase 1:
-  // eight one-tile pictures offered back to back with m_res held after four
-  // beats of the first result, so two pictures are open, the descriptor port
-  // holds the next two, and no more may be taken at s_desc.
+  // The backpressure run: phase 0 takes random holds on every output, and
+  // phases 1 and 2 hold a result on m_res. A picture counts as sent, for
+  // STATUS.idle, for PICTURES and for the limit of two open pictures, only
+  // once the last beat of its result has been transferred. Phase 1 has one
+  // picture of one tile, and m_res is held after three and then after four of
+  // its five beats, with STATUS and PICTURES read each time the hold has stood
+  // for HELD_WAIT cycles. Phase 2 offers eight one-tile pictures back to back
+  // with m_res held after four beats of the first result, so two pictures are
+  // open, the descriptor port holds the next two, and no more may be taken.
   localparam int HELD_WAIT = 300;
   localparam int HELD_OFFER_CYCLES = 3000;
   localparam int HELD_DESC_TAKEN = 4;
 
-  task automatic run_heldresult();
+  task automatic run_backpressure();
     logic [31:0] status;
     logic [31:0] count;
-    int desc_before;
+    int ready_percent;
     int res_before;
-    if (phases != 2) begin
-      fail($sformatf("the held-result case has %0d phases, expected 2", phases));
+    int desc_before;
+    if (phases != 3) begin
+      fail($sformatf("the backpressure case has %0d phases, expected 3", phases));
     end
-    res_taken = 0;
-    res_hold_at = 3;
+    ready_percent = res_ready_percent;
     start_traffic();
+    finish_phase(0, 0);
+
+    // one picture, its result held after three and after four beats
+    res_before = res_taken;
     for (int beats = 3; beats < 1 + NCAND / 4; beats++) begin
-      res_hold_at = beats;
-      res_ready_percent = 100;
-      while (res_taken < beats) begin
+      res_hold_at = res_before + beats;
+      res_ready_percent = ready_percent;
+      if (beats == 3) begin
+        next_phase(1);
+      end
+      while (res_taken < res_before + beats) begin
         @(negedge clk);
       end
       repeat (HELD_WAIT) @(negedge clk);
-      if (res_taken != beats) begin
-        fail($sformatf("m_res took %0d beats while held after %0d", res_taken, beats));
+      if (res_taken != res_before + beats) begin
+        fail($sformatf("m_res took %0d beats while held after %0d", res_taken - res_before, beats));
       end
       read_status(status);
       reg_read(ADDR_PICTURES, count);
@@ -1239,16 +1247,17 @@ module cre_tb;
       end
     end
     res_hold_at = -1;
-    res_ready_percent = 100;
-    finish_phase(0, 0);
+    res_ready_percent = ready_percent;
+    finish_phase(1, 0);
 
+    // eight pictures offered while the first result is held after four beats
     desc_before = desc_sent;
     res_before = res_taken;
     res_hold_at = res_taken + 4;
-    next_phase(1);
+    next_phase(2);
     repeat (HELD_OFFER_CYCLES) @(negedge clk);
     if (res_taken != res_hold_at) begin
-      fail($sformatf("m_res took %0d beats in phase 1 while held after 4", res_taken - res_before));
+      fail($sformatf("m_res took %0d beats in phase 2 while held after 4", res_taken - res_before));
     end
     if (desc_sent - desc_before != HELD_DESC_TAKEN) begin
       fail($sformatf("%0d descriptors taken in %0d cycles while the oldest result's last beat waits, expected %0d",
@@ -1258,10 +1267,10 @@ module cre_tb;
     if (status[1]) begin
       fail($sformatf("STATUS %h reads idle with two pictures open", status));
     end
-    note($sformatf("held result: %0d descriptors taken in phase 1 with m_res held after 4 beats",
+    note($sformatf("held result: %0d descriptors taken in phase 2 with m_res held after 4 beats",
                    desc_sent - desc_before));
     res_hold_at = -1;
-    res_ready_percent = 100;
+    res_ready_percent = ready_percent;
     wait_case_done();
     check_end_state(0);
   endtask
@@ -1839,10 +1848,10 @@ module cre_tb;
         "shortctu": run_shortctu();
         "counters": run_counters();
         "logfull": run_logfull();
-        "heldresult": run_heldresult();
         "regs": run_regs();
         "reset": run_reset();
-        "backpressure", "hazards", "stalls", "sizes", "order", "candset": run_case(0);
+        "backpressure": run_backpressure();
+        "hazards", "stalls", "sizes", "order", "candset": run_case(0);
         default: fail($sformatf("unknown test %s", test));
       endcase
     end

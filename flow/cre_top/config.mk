@@ -142,14 +142,15 @@ export TOP_LATE_LEAF_MARGIN = 3
 
 # Repair on the routed top's extracted wires (see top_clock_eco.tcl): the
 # clock leaf slew at SS that stands for sign-off's 60 ps at TT, and the hold
-# margin. Flat timing reads hold on the stream inputs about 4 ps below the
-# top's own figure at FF, because the port budgets there count from the mean
-# over the slices' registers too, which the slice clock balance sets at SS.
-# With 5 ps the top kept +6.2 ps and flat timing +2.3 ps, under the 5 ps
-# goal (runs/release_15_1.rst).
+# margin. Detailed routing took about 3.5 ps of hold from the repair's
+# estimate at FF, and flat timing reads the stream inputs' hold another 2 to
+# 4 ps lower, because its port budgets count from the mean over the slices'
+# registers too, which the slice clock balance sets at SS. A margin of 5 ps
+# left flat timing +2.3 ps and 10 ps left +4.7 ps, under the 5 ps goal
+# (runs/release_15_1.rst).
 export TOP_CLOCK_LEAF_SLEW = 55
 export TOP_CLOCK_LEAF_BUFFERS = $(CTS_BUF_LIST)
-export TOP_ROUTED_HOLD_MARGIN = 10
+export TOP_ROUTED_HOLD_MARGIN = 15
 export TOP_SLEW_BUFFER = BUFx12f_ASAP7_75t_L
 export TOP_SLEW_INVERTER = INVx8_ASAP7_75t_L
 

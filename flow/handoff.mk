@@ -50,8 +50,9 @@ handoff-check: $(FLAT_SEQ_LIBS)
 	      lefs="$$lefs $(HANDOFF)/$$revision/cre_slice/cre_slice.lef"; \
 	    fi; \
 	    log=$(HANDOFF_LOGS)/check/$$revision-$$level-$$(basename $$sdc .sdc)-$$corner.log; \
+	    spef=$$(ls $$level_dir/*.spef 2>/dev/null); \
 	    CHECK_SDC=$$sdc CHECK_CORNER=$$corner CHECK_WINDOW=$(HANDOFF_CHECK_WINDOW) CHECK_LEFS="$$lefs" \
-	      CHECK_LIBS="$$libs" CHECK_DEF=$$level_dir/final.def CHECK_SPEF=$$level_dir/final.spef \
+	      CHECK_LIBS="$$libs" CHECK_DEF=$$level_dir/final.def CHECK_SPEF="$$spef" \
 	      $(LAYOUT_RUN) flow/scripts/handoff_sdc_check.tcl > $$log 2>&1; code=$$?; \
 	    grep -E '^(PASS|FAIL) ' $$log; \
 	    warnings=$$(sed -n '/^handoff-check: reading/,/^handoff-check: read done/p' $$log | grep -E '^\[(WARNING|ERROR)'); \

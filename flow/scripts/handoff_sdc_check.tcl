@@ -53,7 +53,12 @@ foreach lib [input CHECK_LIBS] {
   read_liberty $lib
 }
 read_def [input CHECK_DEF]
-read_spef [input CHECK_SPEF]
+set spef [input CHECK_SPEF]
+if {[llength $spef] != 1} {
+  puts "FAIL $name: [llength $spef] SPEF files beside the DEF, expected 1"
+  exit 1
+}
+read_spef $spef
 
 # The constraints, between markers for the log's warnings
 puts "handoff-check: reading $sdc"

@@ -20,39 +20,37 @@ and the behaviour in *antakya-cre block specification*.
 Sign-off status
 ===============
 
-Release 1.4 is built from commit e3fe34a. In its ``make signoff`` in one
+Release 1.5 is built from commit 456ecfe. In its ``make signoff`` in one
 call from a clean clone, on an empty build folder, the slice passed SIGNOFF
-PASS in the base and ECO revisions at 850 MHz and 935 MHz, and every run
-compared its figures with the recorded ones. The base and ECO layouts are
-those of the earlier builds of f903838 and e6c3837, identical by hash; the
-metal revision's layout is new, since its fix now edits the changed nets'
-wires on M2 to M4 and costs 9 masks instead of 13. The top passed every
-check of the sign-off command in all three revisions and both grades but
-one item of the equivalence check. That check leaves the top's unused
-``clk_lite`` spare flops undecided, which the project takes as a limit of
-the check and lists as a tool row, so the top reads SIGNOFF OPEN and is not
-signed off. The project's own proof of each revision's routed top against
-its synthesis passes. The top's release bars, which allow nothing open,
-fail in all three revisions on that item alone. The project's records of
-the release are *Release 1.4: spare cells in the base layers and the metal
-revision* (the first build, from 6ea3c0f), *Release 1.4, second build:
-spare flops after the tree, ECO and metal*, *Release 1.4, third build: the
-slices' clock entry, trials, and a clean run* and *Release 1.4, fourth
-build: the metal fix on edited wires, nine masks*.
+PASS in the base and ECO revisions at 850 MHz and 935 MHz; its layouts are
+release 1.4's, identical by hash. The top's layouts are new in all three
+revisions, since release 1.5 changes the base RTL of the top, and their
+figures were recorded in that run. The top passed every check of the
+sign-off command in all three revisions and both grades but one item of the
+equivalence check. That check leaves the top's unused ``clk_lite`` spare
+flops undecided, which the project takes as a limit of the check and lists
+as a tool row, so the top reads SIGNOFF OPEN and is not signed off. The
+project's own proof of each revision's routed top against its synthesis
+passes. The top's release bars, which allow nothing open, fail in all three
+revisions on that item alone. The project's record of the release is
+*Release 1.5, first build: a picture open until its result has left*;
+release 1.4's records precede it.
 
 Two layout goals of release jobs stay open, with their figures from the
 same build. Neither is a target of the specification, and neither changes
 what the chip sees:
 
-* The top's global routing ends 254 tracks over its adjusted capacity on
-  195 gcell edges, where the channel between the slice rows meets the
-  western column gap. Detailed routing has no violation, and the routing,
-  DRC and LVS checks pass (the kit has no antenna rules).
-* Layout adds 6,219 cells to the top, spare cells left out, against a goal
+* The top's global routing ends 746 tracks over its adjusted capacity, on
+  M7 where four nets between the bands cross the middle slice column and on
+  M2, M4 and M6 where the channel between the slice rows meets the western
+  column gap. Detailed routing has no violation, and the routing, DRC and
+  LVS checks pass (the kit has no antenna rules).
+* Layout adds 6,901 cells to the top, spare cells left out, against a goal
   of at most 5,500 that the area recovery set for itself.
 
-Flat hold at FF is +9.4 ps in the base and ECO revisions (the goal of the
-release jobs is 5 ps, the specification's target 0 ps).
+Flat hold at FF is +10.0 ps in the base revision and +10.9 ps in the ECO
+revision (+7.2 ps in the metal revision's shift mode); the goal of the
+release jobs is 5 ps, the specification's target 0 ps.
 
 Clocks and reset
 ================
@@ -412,14 +410,11 @@ A metal fix is made as the metal revision was:
 
 The run record lists the spare cells used, the nets routed again and the
 mask layers whose drawn shapes changed, which is the number of masks that
-the fix needs. Release 1.4's fix changes 9: M1 to M5 and V1 to V4 (*Release
-1.4, fourth build: the metal fix on edited wires, nine masks*). M1 changes
+the fix needs. Release 1.5's fix changes 9: M1 to M5 and V1 to V4 (*Release
+1.5, first build: a picture open until its result has left*). M1 changes
 with every via onto a cell's pin, and V4 and M5 only where the cut of the
 two SLVERR response ports from their old tie net takes three vias off the
-wire above them (0.0005 um2 of M5). Before the wires were edited, each
-changed net was routed again whole, and the fix changed 13 masks, M1 to M7
-and V1 to V6; the earlier release 1.4 notes gave 12 from a count of the
-router's shapes, which left out the via landings on M1. If the spares in
+wire above them (0.0008 um2 of M5). If the spares in
 reach cannot hold a change, its logic is rewritten to share cells. A change that still does not fit, such as a
 per-lane change in a slice, needs a placement ECO and new base layers.
 

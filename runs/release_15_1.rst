@@ -82,9 +82,9 @@ Hand-off SDC
 ============
 
 ``make views`` copied ``constraints/LEVEL/func.sdc`` and ``shift.sdc`` into
-the hand-off with the ``clk`` period added. Those files source a helper of
+the hand-off with the ``clk`` period added. Those files source a Tcl file of
 the sign-off installation for the stream budgets' reference, so they could
-not be read without it, and where it exists the helper gives only
+not be read without it, and where it exists its procedure gives only
 ``-clock clk`` unless the tree is marked built before the file is read, so
 the budgets counted from the ideal clock edge, 450 to 480 ps from the
 reference that sign-off uses at SS.

@@ -78,7 +78,9 @@ and its check read every hand-off SDC at SS and FF and passed
 from 165a75a, release 1.2 from ede5efb, release 1.1 from 79ee274 and
 release 1.0 from 43482e5. The base RTL is that of commit 667e782; the ECO
 and metal revisions are the patches in `eco/`. Commits after 456ecfe change
-documents, run records, pictures and the reasons in `signoff/pending`.
+documents, run records, pictures, the reasons in `signoff/pending` and the
+hand-off check, which found its SPEF file by one name (13a0032) and ran
+again on the build's hand-off.
 
 ## Targets and results
 

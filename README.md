@@ -275,6 +275,12 @@ Weaknesses seen and not closed:
 - Three top mutants survive that no test reaches (`runs/mutants_2.rst`).
 - Paths, power and drop through the SRAMs rest on their typical-only
   Liberty and the specification's macro power, so they are estimates.
+- The stream readies are registers that the block reset clears, so they
+  are still 1 at the first `clk` edge at which that reset is asserted, and
+  a transfer taken there is lost (the specification, *Reset*, counts the
+  edges). The requirements ask that no port accept a transfer while the
+  logic behind it is in reset; holding the readies low from the
+  synchronized reset would meet that, and was not done.
 - Crosstalk delay and noise, electromigration and dynamic voltage drop were
   not analysed; the integration notes say what stands in for each.
 

@@ -51,7 +51,7 @@
      end
      if (w_take) begin
        w_data_q <= s_axil_wdata[12:0];
-@@ -231,14 +243,25 @@
+@@ -231,15 +243,26 @@
      endcase
    end
  
@@ -66,17 +66,18 @@
 +    rresp_error_q <= rvalid_next & ~mapped(ar_word_q);
 +  end
 +
-   // pins; the ready registers cannot be cleared while clk_lite is stopped in
-   // reset, so the lite reset also forces them low at the pins
+   // pins; the ready and response valid registers cannot be cleared while
+   // clk_lite is stopped in reset, so the lite reset also forces them low at
+   // the pins
    assign s_axil_awready = awready_q & rst_lite_n;
    assign s_axil_wready = wready_q & rst_lite_n;
    assign s_axil_arready = arready_q & rst_lite_n;
 -  assign s_axil_bresp = 2'b00;
 +  assign s_axil_bresp = {bresp_error_q, 1'b0};
-   assign s_axil_bvalid = bvalid_q;
+   assign s_axil_bvalid = bvalid_q & rst_lite_n;
 -  assign s_axil_rresp = 2'b00;
 +  assign s_axil_rresp = {rresp_error_q, 1'b0};
-   assign s_axil_rvalid = rvalid_q;
+   assign s_axil_rvalid = rvalid_q & rst_lite_n;
    assign s_axil_rdata = rdata_q;
  
 --- a/tb/cre_tb_pkg.sv
@@ -157,9 +158,9 @@
  
    function automatic logic [11:0] addr_bins(int slice);
      return 12'(12'h040 + 16 * slice);
-@@ -490,6 +491,20 @@
-     else fail($sformatf("lite_ready_quiet: an AXI4-Lite ready changed where lite_clk can sample it, aw w ar now %b",
-                         lite_readies));
+@@ -523,6 +524,20 @@
+     else fail($sformatf("lite_valid_quiet: an AXI4-Lite response valid changed where lite_clk can sample it, b r now %b",
+                         lite_response_valids));
  
 +  // The slave takes no address or data while the response of its channel is
 +  // pending, so the flags behind bresp and rresp cannot change under a valid.
@@ -178,7 +179,7 @@
    // Register reads at the pins. A read is accepted at the clk edge E where
    // lite_clk rises with arvalid and arready high, and rvalid must rise at the
    // second lite_clk edge after it. The monitor keeps E of the last read, and
-@@ -1278,9 +1293,143 @@
+@@ -1409,9 +1424,143 @@
                     rvalid_checks, busy_checks));
    endtask
  
@@ -322,7 +323,7 @@
      finish_case(0);
  
      // a clear with a partial strobe is ignored
-@@ -1318,10 +1467,13 @@
+@@ -1449,10 +1598,13 @@
      // identity and reset values
      check_reset_registers("after reset");
      reg_read(ADDR_PARAMS, data);
@@ -338,7 +339,7 @@
      // unmapped addresses read 0 and ignore writes
      unmapped = '{12'h008, 12'h00C, 12'h024, 12'h028, 12'h030, 12'h03C, 12'h0B8, 12'h0BC, 12'h0C0,
                   12'h0FC, 12'h100, 12'h110, 12'h210, 12'h410, 12'h810, 12'h818, 12'hFF0, 12'hFFC};
-@@ -1490,14 +1642,29 @@
+@@ -1621,14 +1773,29 @@
    // from the lite_clk edge two clk cycles after base, and rst_n falls in
    // each of the sixteen cycles that follow base, so over both phases of
    // clk_lite, before, at and after the edge that takes the transfer, and
@@ -369,7 +370,7 @@
      value = seed_for(1000 + resets_done) & CAND_MASK;
      if (value == CAND_RESET) begin
        value = 32'h0000_1FFE;
-@@ -1505,12 +1672,20 @@
+@@ -1636,12 +1803,20 @@
      @(posedge lite_clk);
      @(negedge clk);
      base = cycle;
@@ -391,7 +392,7 @@
          endcase
        end
        begin
-@@ -1524,6 +1699,30 @@
+@@ -1655,6 +1830,30 @@
      wait_reset_over();
      resets_done++;
  
@@ -422,7 +423,7 @@
      // a write survives only if it was answered after the reset
      if (kind == 0) begin
        expected = done && u_lite.write_epoch == u_lite.epoch ? value : CAND_RESET;
-@@ -1548,6 +1747,7 @@
+@@ -1739,6 +1938,7 @@
    endtask
  
    task automatic run_reset();
@@ -430,9 +431,9 @@
      logic [31:0] random_state;
      logic [31:0] data;
      logic [31:0] value;
-@@ -1625,6 +1825,22 @@
-       fail("no transfer was held through a reset, so the first-edge rule went unchecked");
-     end
+@@ -1820,6 +2020,22 @@
+     reset_with_offers();
+     reset_with_responses();
  
 +    // the rows of the response table over the same phases
 +    for (int offset = 0; offset < 16; offset++) begin

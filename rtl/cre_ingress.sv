@@ -32,6 +32,16 @@ module cre_ingress
 
   localparam int BEAT_W = 13;
 
+  // The skid buffers' readies are registers that the block reset clears, so
+  // they still read 1 at the first edge at which that reset acts. The reset
+  // also forces them to 0 at the pins, so that no beat is taken from that
+  // edge until the block leaves reset.
+  logic [NSLICE-1:0] bin_skid_ready;
+  logic              desc_skid_ready;
+
+  assign s_bin_tready = bin_skid_ready & {NSLICE{rst_n}};
+  assign s_desc_tready = desc_skid_ready & rst_n;
+
   // bin streams, reserved bits 15:13 dropped
   for (genvar s = 0; s < NSLICE; s++) begin : g_bin
     logic [BEAT_W+1:0] beat_in;
@@ -45,7 +55,7 @@ module cre_ingress
       .clk       (clk),
       .rst_n     (rst_n),
       .in_valid  (s_bin_tvalid[s]),
-      .in_ready  (s_bin_tready[s]),
+      .in_ready  (bin_skid_ready[s]),
       .in_data   (beat_in),
       .out_valid (bin_tvalid[s]),
       .out_ready (bin_tready[s]),
@@ -64,7 +74,7 @@ module cre_ingress
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (s_desc_tvalid),
-    .in_ready  (s_desc_tready),
+    .in_ready  (desc_skid_ready),
     .in_data   ({s_desc_tdata[31:8], s_desc_tdata[3:0]}),
     .out_valid (desc_valid),
     .out_ready (desc_ready),

@@ -231,15 +231,16 @@ module cre_regs
     endcase
   end
 
-  // pins; the ready registers cannot be cleared while clk_lite is stopped in
-  // reset, so the lite reset also forces them low at the pins
+  // pins; the ready and response valid registers cannot be cleared while
+  // clk_lite is stopped in reset, so the lite reset also forces them low at
+  // the pins
   assign s_axil_awready = awready_q & rst_lite_n;
   assign s_axil_wready = wready_q & rst_lite_n;
   assign s_axil_arready = arready_q & rst_lite_n;
   assign s_axil_bresp = 2'b00;
-  assign s_axil_bvalid = bvalid_q;
+  assign s_axil_bvalid = bvalid_q & rst_lite_n;
   assign s_axil_rresp = 2'b00;
-  assign s_axil_rvalid = rvalid_q;
+  assign s_axil_rvalid = rvalid_q & rst_lite_n;
   assign s_axil_rdata = rdata_q;
 
   // strobes into clk

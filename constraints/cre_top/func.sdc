@@ -87,12 +87,14 @@ set_input_delay -clock lite_clk -min 0 $lite_in
 set_output_delay -clock lite_clk -max 1180 $lite_out
 set_output_delay -clock lite_clk -min 0 $lite_out
 
-# The readies are forced low at the pins by the clk_lite domain's reset, a clk
-# register. It changes only while lite_clk is stopped, or one clk cycle after
-# the last lite_clk edge before it stops, so no lite_clk edge samples that
-# change.
-# The testbench assertion lite_ready_quiet checks this in every run.
-set_false_path -from [get_clocks clk] -to [get_ports {s_axil_awready s_axil_wready s_axil_arready}]
+# The readies and the response valids are forced low at the pins by the
+# clk_lite domain's reset, a clk register. It changes only while lite_clk is
+# stopped, or one clk cycle after the last lite_clk edge before it stops, so
+# no lite_clk edge samples that change.
+# The testbench assertions lite_ready_quiet and lite_valid_quiet check this in
+# every run.
+set_false_path -from [get_clocks clk] -to [get_ports {s_axil_awready s_axil_wready s_axil_arready
+  s_axil_bvalid s_axil_rvalid}]
 
 # Test ports
 # They carry no data in function and have no budget in the specification. We

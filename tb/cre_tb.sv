@@ -151,6 +151,7 @@ module cre_tb;
   int high_run = 0;
   int releases = 0;
   bit in_reset_window = 0;
+  bit ready_window = 0;
   bit window_before = 0;
   bit armed = 0;
   bit first_reset_done = 0;
@@ -164,6 +165,8 @@ module cre_tb;
 
   // traffic state
   bit source_run = 0;
+  bit offer_in_reset = 0;
+  logic [NSLICE-1:0] source_valid;
   bit hold_bins = 0;
   int traffic_epoch = 0;
   bit stop_traffic = 0;
@@ -256,7 +259,7 @@ module cre_tb;
       .run         (source_run),
       .gap_percent (bin_gap),
       .tdata       (tdata),
-      .tvalid      (s_bin_tvalid[k]),
+      .tvalid      (source_valid[k]),
       .tready      (s_bin_tready[k]),
       .tlast       (s_bin_tlast[k]),
       .tuser       (s_bin_tuser[k]),
@@ -268,6 +271,7 @@ module cre_tb;
     );
 
     assign s_bin_tdata[16*k +: 16] = tdata;
+    assign s_bin_tvalid[k] = source_valid[k] | offer_in_reset;
   end
 
   // AXI4-Lite master
@@ -358,11 +362,14 @@ module cre_tb;
 
   // Reset window. The bench changes rst_n only at drive points, so the value
   // seen at a falling edge is the one that the block samples at the next
-  // rising edge (time 0 counts as the first sample). The block reset is
-  // surely asserted from the fourth edge after rst_n is first sampled low to
-  // the seventh edge after it is first sampled high (two synchronizer
-  // stages, one sequencer stage, six release cycles); in_reset_window marks
-  // the falling edges whose outputs stand at an edge in that span.
+  // rising edge (time 0 counts as the first sample). The block reset acts
+  // from the third edge after rst_n is first sampled low (edge 4, counting
+  // that sample as edge 1) to the seventh edge after it is first sampled high
+  // (two synchronizer stages, one sequencer stage, six release cycles).
+  // ready_window marks the falling edges whose outputs stand at an edge in
+  // that span, where no ready and no AXI4-Lite response valid may be 1, and
+  // in_reset_window the same span from one edge later, where the stream
+  // outputs' valids must be 0.
 
   always @(posedge lite_clk) begin
     lite_edges <= lite_edges + 1;
@@ -385,6 +392,9 @@ module cre_tb;
       low_run = 0;
       high_run++;
     end
+    if (!rst_n && low_run == 4) begin
+      ready_window = 1;
+    end
     if ((!rst_n && low_run == 5) || (rst_n && high_run == 1 && last_low_run == 4)) begin
       in_reset_window = 1;
       armed = 1;
@@ -403,23 +413,25 @@ module cre_tb;
     end
 
     // ports in reset
-    if (in_reset_window) begin
+    if (ready_window) begin
       assert (s_bin_tready === '0)
-        else fail($sformatf("s_bin_tready %b in reset", s_bin_tready));
+        else fail($sformatf("s_bin_tready %b in reset, %0d clk edges after rst_n fell", s_bin_tready,
+                            rst_n ? -1 : low_run));
       assert (s_desc_tready === 1'b0)
-        else fail("s_desc_tready not 0 in reset");
+        else fail($sformatf("s_desc_tready %b in reset, %0d clk edges after rst_n fell", s_desc_tready,
+                            rst_n ? -1 : low_run));
       assert (s_axil_awready === 1'b0 && s_axil_wready === 1'b0 && s_axil_arready === 1'b0)
         else fail($sformatf("AXI4-Lite ready not 0 in reset: aw %b w %b ar %b",
                             s_axil_awready, s_axil_wready, s_axil_arready));
+      assert (s_axil_bvalid === 1'b0 && s_axil_rvalid === 1'b0)
+        else fail($sformatf("AXI4-Lite response valid not 0 in reset: bvalid %b rvalid %b",
+                            s_axil_bvalid, s_axil_rvalid));
+    end
+    if (in_reset_window) begin
       assert (m_res_tvalid === 1'b0)
         else fail("m_res_tvalid not 0 in reset");
       assert (m_log_tvalid === 1'b0)
         else fail("m_log_tvalid not 0 in reset");
-      if (rst_n && high_run == 8) begin
-        assert (s_axil_bvalid === 1'b0 && s_axil_rvalid === 1'b0)
-          else fail($sformatf("AXI4-Lite responses not cleared by reset: bvalid %b rvalid %b",
-                              s_axil_bvalid, s_axil_rvalid));
-      end
     end
 
     // control outputs known after reset
@@ -442,6 +454,7 @@ module cre_tb;
     window_before = in_reset_window;
     if (rst_n && in_reset_window && high_run == 8) begin
       in_reset_window = 0;
+      ready_window = 0;
       first_reset_done = 1;
     end
   end
@@ -489,6 +502,26 @@ module cre_tb;
            : lite_edges == $past(lite_edges)))
     else fail($sformatf("lite_ready_quiet: an AXI4-Lite ready changed where lite_clk can sample it, aw w ar now %b",
                         lite_readies));
+
+  // AXI4-Lite response valids at the pins
+  // The lite reset forces them low as well, under the same false path. A
+  // valid that changes at a clk edge without a lite_clk edge must find the
+  // next lite_clk edge missing too, and at a lite_clk edge a valid may fall
+  // only when that edge takes its response.
+  logic [1:0] lite_response_valids;
+  logic [1:0] lite_response_readies;
+
+  assign lite_response_valids = {s_axil_bvalid, s_axil_rvalid};
+  assign lite_response_readies = {s_axil_bready, s_axil_rready};
+
+  lite_valid_quiet: assert property (@(negedge clk) disable iff (!armed)
+      $past(lite_response_valids) != $past(lite_response_valids, 2)
+      |-> ($past(lite_edges) != $past(lite_edges, 2)
+           ? ($past(lite_response_valids, 2) & ~$past(lite_response_valids)
+              & ~$past(lite_response_readies, 2)) == 2'b00
+           : lite_edges == $past(lite_edges)))
+    else fail($sformatf("lite_valid_quiet: an AXI4-Lite response valid changed where lite_clk can sample it, b r now %b",
+                        lite_response_valids));
 
   // Register reads at the pins. A read is accepted at the clk edge E where
   // lite_clk rises with arvalid and arready high, and rvalid must rise at the
@@ -1645,6 +1678,66 @@ module cre_tb;
     end
   endtask
 
+  // Reset with every stream input offering a beat from the first clk edge
+  // after rst_n falls until rst_n rises. The window check holds the readies
+  // at 0 from the edge at which the block reset acts, and the offers end
+  // before the block leaves reset.
+  task automatic reset_with_offers();
+    @(posedge drive_clk);
+    rst_n = 0;
+    offer_in_reset = 1;
+    s_desc_tvalid = 1;
+    repeat (8) @(posedge drive_clk);
+    rst_n = 1;
+    offer_in_reset = 0;
+    s_desc_tvalid = 0;
+    wait_reset_over();
+    resets_done++;
+    check_reset_registers("after a reset with every stream offering a beat");
+  endtask
+
+  // Reset with a write response and read data waiting, bready and rready
+  // held at 0. The window check holds bvalid and rvalid at 0 from the edge
+  // at which the lite reset acts, and both transfers are lost with the reset.
+  task automatic reset_with_responses();
+    logic [31:0] data;
+    bit write_done;
+    bit read_done;
+    int lost;
+    int waited;
+    lost = u_lite.lost_transfers;
+    lite_ready_percent = 0;
+    fork
+      u_lite.write(ADDR_CAND_SET, 32'h0000_1FFE, 4'hF, write_done);
+      u_lite.read(ADDR_ID, data, read_done);
+      begin
+        waited = 0;
+        while (!(s_axil_bvalid === 1'b1 && s_axil_rvalid === 1'b1) && waited < 200) begin
+          @(negedge clk);
+          waited++;
+        end
+        if (waited == 200) begin
+          fail("bvalid and rvalid not both waiting 200 clk cycles after a write and a read");
+        end
+        repeat (3) @(posedge lite_clk);
+        @(posedge drive_clk);
+        if (s_axil_bvalid !== 1'b1 || s_axil_rvalid !== 1'b1) begin
+          fail($sformatf("responses not held with bready and rready at 0: bvalid %b rvalid %b",
+                         s_axil_bvalid, s_axil_rvalid));
+        end
+        pulse_reset(22);
+      end
+    join
+    lite_ready_percent = 100;
+    wait_reset_over();
+    resets_done++;
+    if (write_done || read_done || u_lite.lost_transfers - lost != 2) begin
+      fail($sformatf("write %b and read %b answered across a reset, %0d transfers lost, expected 2",
+                     write_done, read_done, u_lite.lost_transfers - lost));
+    end
+    check_reset_registers("after a reset with a write response and read data waiting");
+  endtask
+
   task automatic run_reset();
     logic [31:0] random_state;
     logic [31:0] data;
@@ -1722,6 +1815,10 @@ module cre_tb;
     if (u_lite.held_transfers == 0) begin
       fail("no transfer was held through a reset, so the first-edge rule went unchecked");
     end
+
+    // resets with offers on the streams and with AXI4-Lite responses waiting
+    reset_with_offers();
+    reset_with_responses();
 
     // The case in full, which leaves the merge pointer on the slice of its
     // last row. A pointer that stood at its reset value would make the order

@@ -91,8 +91,8 @@ changes nothing. After ``rst_n`` rises the block leaves reset in this order:
 3. ``lite_clk`` starts two ``clk`` cycles after the block reset ends.
 
 From a few ``clk`` cycles after ``rst_n`` falls until the block leaves reset,
-every ready output, ``m_res_tvalid`` and ``m_log_tvalid`` are 0 and
-``lite_clk`` is stopped low. The edge counts are given in *antakya-cre block
+every ready output, ``s_axil_bvalid``, ``s_axil_rvalid``, ``m_res_tvalid`` and
+``m_log_tvalid`` are 0 and ``lite_clk`` is stopped low. The edge counts are given in *antakya-cre block
 specification*, section "Reset".
 
 A reset drops every AXI4-Lite transaction of which the address or the data
@@ -105,7 +105,8 @@ first ``lite_clk`` edge after it.
 Port timing
 ===========
 
-Every top port is registered next to its pin. The budgets below are the
+Every top port is registered next to its pin. The readies and the AXI4-Lite
+response valids also pass one AND gate with a reset register. The budgets below are the
 delays that the chip may spend outside the block, for inputs and outputs
 alike, at SS (0.63 V, 100 C) with 35 ps of setup uncertainty and 8 ps of
 hold uncertainty. Minimum delays are 0. The constraints take a

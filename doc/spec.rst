@@ -496,17 +496,21 @@ that gated registers see it. The slices' reset input ``rst_n`` is synchronous.
 The kit's scan flops have no asynchronous reset.
 
 Counting the first ``clk`` edge after ``rst_n`` falls as edge 1, ``lite_clk``
-has no rising edge from edge 3, the AXI4-Lite readies are 0 from edge 4, and
-every other ready, ``m_res_tvalid`` and ``m_log_tvalid`` are 0 from edge 5
-until the block leaves reset. A transfer at an earlier edge is lost with the
-reset. The AXI4-Lite readies come from ``clk_lite`` registers, which cannot
-be reset while that clock is stopped, so they are forced to 0 at the pins by
-the reset of the ``clk_lite`` domain. That reset falls one ``clk`` cycle after
-the synchronized reset has closed the ``lite_clk`` gate, and on release the
+has no rising edge from edge 3, every ready, ``s_axil_bvalid`` and
+``s_axil_rvalid`` are 0 from edge 4, and ``m_res_tvalid`` and ``m_log_tvalid``
+are 0 from edge 5, until the block leaves reset. A transfer at an earlier
+edge is lost with the reset. The stream readies are registers that the block
+reset clears, and that reset also forces them to 0 at the pins, so that they
+are 0 from the edge at which it acts. The AXI4-Lite readies and response
+valids come from ``clk_lite`` registers, which cannot be reset while that
+clock is stopped, so they are forced to 0 at the pins by the reset of the
+``clk_lite`` domain. That reset falls one ``clk`` cycle after the
+synchronized reset has closed the ``lite_clk`` gate, and on release the
 readies stay low until the ``clk_lite`` edge two cycles before ``lite_clk``
-starts, so no ``lite_clk`` edge meets a change that it makes. The path from
-it to the pins carries a false path in the constraints for that reason, and
-the testbench assertion ``lite_ready_quiet`` checks it in every run.
+starts, so no ``lite_clk`` edge meets a change that it makes. The paths from
+it to the pins carry a false path in the constraints for that reason, and
+the testbench assertions ``lite_ready_quiet`` and ``lite_valid_quiet`` check
+it in every run.
 
 A reset drops every AXI4-Lite transaction of which the address or the data
 has been taken, with its response. The master must therefore be reset with

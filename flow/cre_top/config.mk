@@ -147,10 +147,15 @@ export TOP_LATE_LEAF_MARGIN = 3
 # 4 ps lower, because its port budgets count from the mean over the slices'
 # registers too, which the slice clock balance sets at SS. A margin of 5 ps
 # left flat timing +2.3 ps and 10 ps left +4.7 ps, under the 5 ps goal
-# (runs/release_15_1.rst).
+# (runs/release_15_1.rst). The stream inputs take TOP_STREAM_HOLD_MARGIN ps
+# more (see top_clock_eco.tcl): with 15 ps for every path, the first layout
+# of release 1.6 read -2.9 ps flat on m_res_tready into the result skid
+# buffer, and with 10 ps more for the stream inputs +12.2 ps
+# (runs/release_16_1.rst).
 export TOP_CLOCK_LEAF_SLEW = 55
 export TOP_CLOCK_LEAF_BUFFERS = $(CTS_BUF_LIST)
 export TOP_ROUTED_HOLD_MARGIN = 15
+export TOP_STREAM_HOLD_MARGIN = 10
 export TOP_SLEW_BUFFER = BUFx12f_ASAP7_75t_L
 export TOP_SLEW_INVERTER = INVx8_ASAP7_75t_L
 

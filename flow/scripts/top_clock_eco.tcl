@@ -236,6 +236,48 @@ proc slew_misses {} {
   return [regexp -all {\(VIOLATED\)} $text]
 }
 
+# Hold margin of the stream inputs
+# Flat timing counts the stream ports from the mean clock arrival over every
+# register, the slices' included, and at FF the slices' registers sit before
+# the top's own, so flat timing reads these inputs' hold lower than the top
+# alone does: on the first layout of release 1.6 its reference came 8.7 ps
+# earlier, and m_res_tready into the result skid buffer read -2.9 ps flat
+# against +8.5 ps for the top. This session alone counts the stream inputs'
+# minimum delay from the top register nearest its mean arrival at both
+# corners, less TOP_STREAM_HOLD_MARGIN ps, so that the hold repair gives
+# these paths that much more margin than the rest.
+proc register_near_mean {} {
+  set pins {}
+  foreach clock_pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    set late [get_property $clock_pin arrival_max_rise]
+    set early [get_property $clock_pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} continue
+    lappend pins [list $clock_pin $late $early]
+  }
+  set count [llength $pins]
+  set late_mean [expr {[tcl::mathop::+ {*}[lmap entry $pins { lindex $entry 1 }]] / $count}]
+  set early_mean [expr {[tcl::mathop::+ {*}[lmap entry $pins { lindex $entry 2 }]] / $count}]
+  set best ""
+  set best_offset ""
+  foreach entry $pins {
+    lassign $entry clock_pin late early
+    set offset [expr {max(abs($late - $late_mean), abs($early - $early_mean))}]
+    if {$best eq "" || $offset < $best_offset} {
+      set best $clock_pin
+      set best_offset $offset
+    }
+  }
+  return $best
+}
+
+set stream_inputs [get_ports {s_bin_tdata[*] s_bin_tvalid[*] s_bin_tlast[*] s_bin_tuser[*] s_desc_tdata[*]
+  s_desc_tvalid m_res_tready m_log_tready}]
+set stream_reference [register_near_mean]
+set_input_delay -clock clk -reference_pin $stream_reference -min [expr {-$::env(TOP_STREAM_HOLD_MARGIN)}] \
+  $stream_inputs
+puts [format "stream inputs: minimum delay -%s ps from %s" $::env(TOP_STREAM_HOLD_MARGIN) \
+  [get_full_name $stream_reference]]
+
 for {set round 1} {$round <= 4} {incr round} {
   extract_routed
   set misses [slew_misses]

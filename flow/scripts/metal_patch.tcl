@@ -398,7 +398,12 @@ while {1} {
 # 30 percent of its limit (the ECO's operand margin: the estimate reads such
 # wires low) and a buffer of the base repeats the net, the spare input takes
 # that buffer's output, which carries the same value; the nearest such buffer
-# serves. The equivalence proofs check the result like any other rewiring.
+# serves. Where none does, the free spare buffer nearest to the net's driver
+# repeats it for the spare input: on release 1.6's first fix, a spare AOI22
+# in the south band loaded an AO32 by the register slave to 166% of its
+# slew limit, and the path to rdata_q[17] missed setup at 935 MHz by
+# 20.5 ps in flat timing. The equivalence proofs check the result like any
+# other rewiring.
 estimate_parasitics -placement
 set slew_margin_percent 30
 proc worst_slew_ratio {net_name} {
@@ -437,8 +442,24 @@ foreach name [dict keys $chosen] {
       lappend buffers $inst
     }
     if {![llength $buffers]} {
-      lappend repeated [format "%s/%s on %s: %.0f%% of its slew limit, no buffer repeats it" \
-        [$spare getName] [[$iterm getMTerm] getName] [$net getName] [expr {100.0 * $ratio}]]
+      lassign [nearest [dict get $free_gates BUFx2_ASAP7_75t_R] [centre_of [$driver getInst]]] buffer distance
+      if {$buffer eq "NULL"} {
+        lappend repeated [format "%s/%s on %s: %.0f%% of its slew limit, no buffer repeats it and no spare buffer\
+          is free" [$spare getName] [[$iterm getMTerm] getName] [$net getName] [expr {100.0 * $ratio}]]
+        continue
+      }
+      dict set free_gates BUFx2_ASAP7_75t_R \
+        [lsearch -all -inline -exact -not [dict get $free_gates BUFx2_ASAP7_75t_R] $buffer]
+      set base_net [$net getName]
+      set repeat_net "metal_repeat_[$spare getName]_[[$iterm getMTerm] getName]"
+      reconnect [$buffer findITerm A] $base_net
+      reconnect [$buffer findITerm Y] $repeat_net
+      reconnect $iterm $repeat_net
+      lappend used [format "repeater of %s for %s/%s -> %s, %.1f um from its driver" $base_net \
+        [$spare getName] [[$iterm getMTerm] getName] [$buffer getName] [expr {$distance / double($dbu)}]]
+      lappend repeated [format "%s/%s on %s: %.0f%% of its slew limit, takes %s from spare buffer %s, %.1f um from\
+        the driver" [$spare getName] [[$iterm getMTerm] getName] $base_net [expr {100.0 * $ratio}] $repeat_net \
+        [$buffer getName] [expr {$distance / double($dbu)}]]
       continue
     }
     lassign [nearest $buffers [centre_of $spare]] buffer distance

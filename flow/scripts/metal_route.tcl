@@ -256,15 +256,33 @@ foreach name [dict keys $edits] {
     set branch_name "metal_branch_$index"
     set branch [odb::dbNet_create $block $branch_name]
     if {$anchor_wire >= 0} {
-      set anchor_shapes [segment_shapes [lindex $keep_segments $anchor_wire]]
+      set anchor_segment [lindex $keep_segments $anchor_wire]
+      set anchor_shapes [segment_shapes $anchor_segment]
       lassign [lindex $anchor_shapes 0] layer_name x0 y0 x1 y1
+      # The branch's pin is a square of the wire's width on the wire's end
+      # nearest the pins to join. The branch then ends on a point of the kept
+      # wire, where the two join; one that ended inside the wire's length
+      # overlapped it without a junction, and extraction left it open.
+      set half [expr {min($x1 - $x0, $y1 - $y0) / 2}]
+      set end ""
+      set end_span 1e18
+      foreach point [lindex $anchor_segment 1] {
+        lassign $point - px py
+        set span [expr {abs($px - $cx) + abs($py - $cy)}]
+        if {$span < $end_span} {
+          set end_span $span
+          set end [list $px $py]
+        }
+      }
+      lassign $end px py
       set bterm [odb::dbBTerm_create $branch "metal_anchor_$index"]
       $bterm setIoType INOUT
       $bterm setSigType SIGNAL
       set bpin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $bpin [$tech findLayer $layer_name] $x0 $y0 $x1 $y1
+      odb::dbBox_create $bpin [$tech findLayer $layer_name] [expr {$px - $half}] [expr {$py - $half}] \
+        [expr {$px + $half}] [expr {$py + $half}]
       $bpin setPlacementStatus FIRM
-      set anchor "wire [lindex $keep_segments $anchor_wire 0] [lrange [lindex $anchor_shapes 0] 1 end]"
+      set anchor "wire [lindex $anchor_segment 0] [lrange [lindex $anchor_shapes 0] 1 end] at its end $px $py"
       set anchor_pin "port/metal_anchor_$index"
     } else {
       set anchor_shapes [pin_shapes $anchor]
@@ -281,11 +299,18 @@ foreach name [dict keys $edits] {
         lset owners $i $branch_name
       }
     }
-    # The kept wire at the anchor, up to the next via for a pin, is left out
-    # of the hold, so that the router finds the access that the wire had
+    # At a pin anchor the kept wire, up to the next via for a pin, is left
+    # out of the hold, so that the router finds the access that the wire
+    # had. An anchor wire stays held as the branch's own, since other new
+    # nets were routed over it where it was left out, but the vias at its
+    # ends are left out: held, they hemmed in the branch's pin.
     set hole {}
     if {$anchor_wire >= 0} {
-      lappend hole $anchor_wire
+      for {set i 0} {$i < [llength $keep_segments]} {incr i} {
+        if {$i != $anchor_wire && [shapes_touch [segment_shapes [lindex $keep_segments $i]] $anchor_shapes]} {
+          lappend hole $i
+        }
+      }
     } else {
       set near {}
       for {set i 0} {$i < [llength $keep_segments]} {incr i} {

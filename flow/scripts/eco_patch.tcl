@@ -560,6 +560,8 @@ proc worst_slew_ratio {net_name} {
 }
 if {$::env(ECO_REPAIR) eq "sizing"} {
   set operand_buffers 0
+  set operand_span 100
+  set operand_strong_buffer BUFx6f_ASAP7_75t_R
   set slew_ceiling [expr {1.0 - $slew_margin_percent / 100.0}]
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
@@ -571,9 +573,17 @@ if {$::env(ECO_REPAIR) eq "sizing"} {
       if {$ratio <= $slew_ceiling} continue
       lassign [[$net getFirstOutput] getAvgXY] found x y
       set name "[$inst getName]_[[$iterm getMTerm] getName]_buffer"
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+      # A pin far from the driver takes a stronger buffer: on release 1.6's
+      # first ECO top a BUFx2 drove 202 um, and the pin read 398 ps of slew
+      # against 320 at SS. Buffers along the wire would stand over the
+      # slices, whose nearest free room lay 30 to 50 um off the line.
+      lassign [$inst getLocation] px py
+      set span [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
+      set buffer_cell [expr {$span > $operand_span ? $operand_strong_buffer : "BUFx2_ASAP7_75t_R"}]
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
-      puts "operand buffer on [$net getName] for [$inst getName]/[[$iterm getMTerm] getName]"
+      puts [format "operand buffer on %s for %s: %s, %.0f um from the pin" [$net getName] \
+        [$inst getName]/[[$iterm getMTerm] getName] $buffer_cell $span]
       incr operand_buffers
     }
   }

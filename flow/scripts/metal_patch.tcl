@@ -455,6 +455,20 @@ foreach name [dict keys $chosen] {
       reconnect [$buffer findITerm A] $base_net
       reconnect [$buffer findITerm Y] $repeat_net
       reconnect $iterm $repeat_net
+      # The repeater also takes the net's loads that lie farther from the
+      # driver than itself, so that the driver's wire does not grow: on the
+      # trial, the repeater's input alone took an INVxp33's net from within
+      # its slew limit to 359 ps against 320 at SS.
+      set driver_point [centre_of [$driver getInst]]
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if {![$load isInputSignal] || $load_inst eq $buffer} continue
+        lassign [centre_of $load_inst] lx ly
+        if {abs($lx - [lindex $driver_point 0]) + abs($ly - [lindex $driver_point 1]) <= $distance} continue
+        reconnect $load $repeat_net
+        lappend repeated [format "%s/%s on %s: moved to the repeater %s" [$load_inst getName] \
+          [[$load getMTerm] getName] $base_net [$buffer getName]]
+      }
       lappend used [format "repeater of %s for %s/%s -> %s, %.1f um from its driver" $base_net \
         [$spare getName] [[$iterm getMTerm] getName] [$buffer getName] [expr {$distance / double($dbu)}]]
       lappend repeated [format "%s/%s on %s: %.0f%% of its slew limit, takes %s from spare buffer %s, %.1f um from\

@@ -423,7 +423,7 @@
      // a write survives only if it was answered after the reset
      if (kind == 0) begin
        expected = done && u_lite.write_epoch == u_lite.epoch ? value : CAND_RESET;
-@@ -1739,6 +1938,7 @@
+@@ -1741,6 +1940,7 @@
    endtask
  
    task automatic run_reset();
@@ -431,9 +431,9 @@
      logic [31:0] random_state;
      logic [31:0] data;
      logic [31:0] value;
-@@ -1820,6 +2020,22 @@
-     reset_with_offers();
-     reset_with_responses();
+@@ -1823,6 +2023,22 @@
+     reset_with_responses(0);
+     reset_with_responses(1);
  
 +    // the rows of the response table over the same phases
 +    for (int offset = 0; offset < 16; offset++) begin

@@ -1699,7 +1699,9 @@ module cre_tb;
   // Reset with a write response and read data waiting, bready and rready
   // held at 0. The window check holds bvalid and rvalid at 0 from the edge
   // at which the lite reset acts, and both transfers are lost with the reset.
-  task automatic reset_with_responses();
+  // rst_n falls in the clk cycle after a lite_clk edge (phase 0) or one cycle
+  // later (phase 1), so that the lite reset acts at each phase of clk_lite.
+  task automatic reset_with_responses(input int phase);
     logic [31:0] data;
     bit write_done;
     bit read_done;
@@ -1720,7 +1722,7 @@ module cre_tb;
           fail("bvalid and rvalid not both waiting 200 clk cycles after a write and a read");
         end
         repeat (3) @(posedge lite_clk);
-        @(posedge drive_clk);
+        repeat (1 + phase) @(posedge drive_clk);
         if (s_axil_bvalid !== 1'b1 || s_axil_rvalid !== 1'b1) begin
           fail($sformatf("responses not held with bready and rready at 0: bvalid %b rvalid %b",
                          s_axil_bvalid, s_axil_rvalid));
@@ -1818,7 +1820,8 @@ module cre_tb;
 
     // resets with offers on the streams and with AXI4-Lite responses waiting
     reset_with_offers();
-    reset_with_responses();
+    reset_with_responses(0);
+    reset_with_responses(1);
 
     // The case in full, which leaves the merge pointer on the slice of its
     // last row. A pointer that stood at its reset value would make the order

@@ -62,3 +62,4 @@ release_14_2,both,"release 1.4 second build, make signoff --record from a clean 
 release_14_3,both,"release 1.4 third build, one make signoff from a clean clone of e6c3837, record compared, layouts identical to the second build's (850 / 935 MHz: slice, top; top equiv open on spare flops)",118.8 / 76.8 / 155.1 / 48.1,0.0,14.7 / 9.3,254,0,1957.7 / 3218.5,release_14_3.rst
 release_14_4,both,"release 1.4 fourth build, one make signoff from a clean clone of e3fe34a, record compared; metal fix on edited wires, 9 masks (850 / 935 MHz: slice, top; top equiv open on spare flops)",118.8 / 76.8 / 155.1 / 48.1,0.0,14.7 / 9.3 (metal 6.6),254,0,1957.7 / 3218.5,release_14_4.rst
 release_15_1,both,"release 1.5 build, make signoff --record from a clean clone of 456ecfe; top laid out again on the changed RTL, routed hold margin 15 ps after trials at 5 and 10 ps (850 / 935 MHz: slice, top; top equiv open on spare flops)",118.8 / 76.8 / 125.3 / 18.3,0.0,14.7 / 12.1 (metal shift 10.5),746,0,1957.7 / 3320.5,release_15_1.rst
+release_16_1,both,"release 1.6 build, make signoff --record from a clean clone of 287b243 (metal steps run again after a full disk); top laid out again on the changed RTL, stream inputs 10 ps more routed hold margin, ECO operand and metal-fix scripts mended (850 / 935 MHz: slice, top; top equiv open on spare flops)",118.8 / 76.8 / 129.8 / 22.8,0.0,14.7 / 17.5 (metal 17.5, flat 12.2),20,0,1957.7 / 3314.2,release_16_1.rst

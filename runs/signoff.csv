@@ -62,96 +62,96 @@ cre_slice_935-eco,wire_length_um,82154
 cre_top-base,bench_bin_rate_pct,100
 cre_top-base,bench_bin_rate_raw_pct,78
 cre_top-base,bench_cycles,8570
-cre_top-base,cell_area_um2,3320.52
+cre_top-base,cell_area_um2,3314.15
 cre_top-base,core_area_um2,63115.7
 cre_top-base,die_area_um2,64200.1
-cre_top-base,excepted_endpoints,7
+cre_top-base,excepted_endpoints,9
 cre_top-base,exceptions,9
-cre_top-base,hold_slack_ns,0.012059
+cre_top-base,hold_slack_ns,0.017492
 cre_top-base,max_delays_ns,1.176
 cre_top-base,period_ns,1.176
-cre_top-base,power_mw,207.064
-cre_top-base,setup_slack_ns,0.12526
-cre_top-base,synth_cells,15892
+cre_top-base,power_mw,207.296
+cre_top-base,setup_slack_ns,0.129799
+cre_top-base,synth_cells,15889
 cre_top-base,timed_endpoints,19187
-cre_top-base,wire_length_um,458948
+cre_top-base,wire_length_um,430034
 cre_top-eco,bench_bin_rate_pct,100
 cre_top-eco,bench_bin_rate_raw_pct,100
 cre_top-eco,bench_cycles,7868
-cre_top-eco,cell_area_um2,3321.95
+cre_top-eco,cell_area_um2,3315.51
 cre_top-eco,core_area_um2,63115.7
 cre_top-eco,die_area_um2,64200.1
-cre_top-eco,excepted_endpoints,7
+cre_top-eco,excepted_endpoints,9
 cre_top-eco,exceptions,9
-cre_top-eco,hold_slack_ns,0.011995
+cre_top-eco,hold_slack_ns,0.017492
 cre_top-eco,max_delays_ns,1.176
 cre_top-eco,period_ns,1.176
-cre_top-eco,power_mw,207.927
-cre_top-eco,setup_slack_ns,0.126357
-cre_top-eco,synth_cells,16182
+cre_top-eco,power_mw,208.159
+cre_top-eco,setup_slack_ns,0.129801
+cre_top-eco,synth_cells,15906
 cre_top-eco,timed_endpoints,19187
-cre_top-eco,wire_length_um,460230
+cre_top-eco,wire_length_um,431152
 cre_top-metal,bench_bin_rate_pct,100
 cre_top-metal,bench_bin_rate_raw_pct,100
 cre_top-metal,bench_cycles,7868
-cre_top-metal,cell_area_um2,3321.95
+cre_top-metal,cell_area_um2,3315.51
 cre_top-metal,core_area_um2,63115.7
 cre_top-metal,die_area_um2,64200.1
-cre_top-metal,excepted_endpoints,7
+cre_top-metal,excepted_endpoints,9
 cre_top-metal,exceptions,9
-cre_top-metal,hold_slack_ns,0.010534
+cre_top-metal,hold_slack_ns,0.017479
 cre_top-metal,max_delays_ns,1.176
 cre_top-metal,period_ns,1.176
-cre_top-metal,power_mw,207.93
-cre_top-metal,setup_slack_ns,0.125116
-cre_top-metal,synth_cells,15911
+cre_top-metal,power_mw,208.162
+cre_top-metal,setup_slack_ns,0.129801
+cre_top-metal,synth_cells,16118
 cre_top-metal,timed_endpoints,19197
-cre_top-metal,wire_length_um,461117
+cre_top-metal,wire_length_um,432127
 cre_top_935-base,bench_bin_rate_pct,100
 cre_top_935-base,bench_bin_rate_raw_pct,78
 cre_top_935-base,bench_cycles,8570
-cre_top_935-base,cell_area_um2,3320.52
+cre_top_935-base,cell_area_um2,3314.15
 cre_top_935-base,core_area_um2,63115.7
 cre_top_935-base,die_area_um2,64200.1
-cre_top_935-base,excepted_endpoints,7
+cre_top_935-base,excepted_endpoints,9
 cre_top_935-base,exceptions,9
-cre_top_935-base,hold_slack_ns,0.012059
+cre_top_935-base,hold_slack_ns,0.017492
 cre_top_935-base,max_delays_ns,2.245
 cre_top_935-base,period_ns,1.069
-cre_top_935-base,power_mw,227.486
-cre_top_935-base,setup_slack_ns,0.01826
-cre_top_935-base,synth_cells,15892
+cre_top_935-base,power_mw,227.743
+cre_top_935-base,setup_slack_ns,0.022799
+cre_top_935-base,synth_cells,15889
 cre_top_935-base,timed_endpoints,19187
-cre_top_935-base,wire_length_um,458948
+cre_top_935-base,wire_length_um,430034
 cre_top_935-eco,bench_bin_rate_pct,100
 cre_top_935-eco,bench_bin_rate_raw_pct,100
 cre_top_935-eco,bench_cycles,7868
-cre_top_935-eco,cell_area_um2,3321.95
+cre_top_935-eco,cell_area_um2,3315.51
 cre_top_935-eco,core_area_um2,63115.7
 cre_top_935-eco,die_area_um2,64200.1
-cre_top_935-eco,excepted_endpoints,7
+cre_top_935-eco,excepted_endpoints,9
 cre_top_935-eco,exceptions,9
-cre_top_935-eco,hold_slack_ns,0.011995
+cre_top_935-eco,hold_slack_ns,0.017492
 cre_top_935-eco,max_delays_ns,2.245
 cre_top_935-eco,period_ns,1.069
-cre_top_935-eco,power_mw,228.435
-cre_top_935-eco,setup_slack_ns,0.019357
-cre_top_935-eco,synth_cells,16182
+cre_top_935-eco,power_mw,228.693
+cre_top_935-eco,setup_slack_ns,0.022801
+cre_top_935-eco,synth_cells,15906
 cre_top_935-eco,timed_endpoints,19187
-cre_top_935-eco,wire_length_um,460230
+cre_top_935-eco,wire_length_um,431152
 cre_top_935-metal,bench_bin_rate_pct,100
 cre_top_935-metal,bench_bin_rate_raw_pct,100
 cre_top_935-metal,bench_cycles,7868
-cre_top_935-metal,cell_area_um2,3321.95
+cre_top_935-metal,cell_area_um2,3315.51
 cre_top_935-metal,core_area_um2,63115.7
 cre_top_935-metal,die_area_um2,64200.1
-cre_top_935-metal,excepted_endpoints,7
+cre_top_935-metal,excepted_endpoints,9
 cre_top_935-metal,exceptions,9
-cre_top_935-metal,hold_slack_ns,0.010534
+cre_top_935-metal,hold_slack_ns,0.017479
 cre_top_935-metal,max_delays_ns,2.245
 cre_top_935-metal,period_ns,1.069
-cre_top_935-metal,power_mw,228.439
-cre_top_935-metal,setup_slack_ns,0.018116
-cre_top_935-metal,synth_cells,15911
+cre_top_935-metal,power_mw,228.696
+cre_top_935-metal,setup_slack_ns,0.022801
+cre_top_935-metal,synth_cells,16118
 cre_top_935-metal,timed_endpoints,19197
-cre_top_935-metal,wire_length_um,461117
+cre_top_935-metal,wire_length_um,432127

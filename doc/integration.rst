@@ -20,37 +20,36 @@ and the behaviour in *antakya-cre block specification*.
 Sign-off status
 ===============
 
-Release 1.5 is built from commit 456ecfe. In its ``make signoff`` in one
+Release 1.6 is built from commit 287b243. In its ``make signoff`` in one
 call from a clean clone, on an empty build folder, the slice passed SIGNOFF
 PASS in the base and ECO revisions at 850 MHz and 935 MHz; its layouts are
-release 1.4's, identical by hash. The top's layouts are new in all three
-revisions, since release 1.5 changes the base RTL of the top, and their
-figures were recorded in that run. The top passed every check of the
-sign-off command in all three revisions and both grades but one item of the
-equivalence check. That check leaves the top's unused ``clk_lite`` spare
-flops undecided, which the project takes as a limit of the check and lists
-as a tool row, so the top reads SIGNOFF OPEN and is not signed off. The
-project's own proof of each revision's routed top against its synthesis
-passes. The top's release bars, which allow nothing open, fail in all three
-revisions on that item alone. The project's record of the release is
-*Release 1.5, first build: a picture open until its result has left*;
-release 1.4's records precede it.
+release 1.5's, identical by hash. The top's layouts are new in all three
+revisions, since release 1.6 changes the base RTL of the top (readies and
+response valids held low in reset), and their figures were recorded in
+that run. The top passed every check of the sign-off command in all three
+revisions and both grades but one item of the equivalence check. That
+check leaves some of the top's unused ``clk_lite`` spare flops undecided,
+which the project takes as a limit of the check and lists as a tool row,
+so the top reads SIGNOFF OPEN and is not signed off. The project's own
+proof of each revision's routed top against its synthesis passes. The
+top's release bars, which allow nothing open, fail on that item alone. The
+project's record of the release is *Release 1.6, first build: readies and
+response valids low in reset*; release 1.5's record precedes it.
 
 Two layout goals of release jobs stay open, with their figures from the
 same build. Neither is a target of the specification, and neither changes
 what the chip sees:
 
-* The top's global routing ends 746 tracks over its adjusted capacity, on
-  M7 where four nets between the bands cross the middle slice column and on
-  M2, M4 and M6 where the channel between the slice rows meets the western
-  column gap. Detailed routing has no violation, and the routing, DRC and
-  LVS checks pass (the kit has no antenna rules).
-* Layout adds 6,901 cells to the top, spare cells left out, against a goal
+* The top's global routing ends 20 tracks over its adjusted capacity,
+  nearly all on M2, M4 and M6 where the channel between the slice rows
+  meets the western column gap. Detailed routing has no violation, and the
+  routing, DRC and LVS checks pass (the kit has no antenna rules).
+* Layout adds 7,091 cells to the top, spare cells left out, against a goal
   of at most 5,500 that the area recovery set for itself.
 
-Flat hold at FF is +10.0 ps in the base revision and +10.9 ps in the ECO
-revision (+7.2 ps in the metal revision's shift mode); the goal of the
-release jobs is 5 ps, the specification's target 0 ps.
+Flat hold at FF is +12.2 ps in the base revision, +13.5 ps (+12.7 ps in shift) in the ECO
+revision and +13.5 ps (+12.4 ps in shift) in the metal revision; the goal of the release
+jobs is 5 ps, the specification's target 0 ps.
 
 Clocks and reset
 ================
@@ -411,11 +410,11 @@ A metal fix is made as the metal revision was:
 
 The run record lists the spare cells used, the nets routed again and the
 mask layers whose drawn shapes changed, which is the number of masks that
-the fix needs. Release 1.5's fix changes 9: M1 to M5 and V1 to V4 (*Release
-1.5, first build: a picture open until its result has left*). M1 changes
-with every via onto a cell's pin, and V4 and M5 only where the cut of the
-two SLVERR response ports from their old tie net takes three vias off the
-wire above them (0.0008 um2 of M5). If the spares in
+the fix needs. Release 1.6's fix changes 8: M1 to M4 and V1 to V4 (*Release 1.6, first
+build: readies and response valids low in reset*). M1 changes with every
+via onto a cell's pin, and V4 where the cut of the two SLVERR response
+ports from their old tie net takes vias off the wire above them. If the
+spares in
 reach cannot hold a change, its logic is rewritten to share cells. A change that still does not fit, such as a
 per-lane change in a slice, needs a placement ECO and new base layers.
 

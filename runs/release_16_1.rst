@@ -162,8 +162,8 @@ at both periods) gave:
      - 1,837
      - 1,995
    * - cells added by layout, spares left out
-     - 7,205
-     - 7,363
+     - 6,933
+     - 7,091
 
 The metal fix on the new layout
 ===============================

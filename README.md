@@ -148,7 +148,7 @@ every path, from the stopped first build of ee387a4 in
 | setup at SS: slice, top, flat | +118.8 / +76.8, +125.3 / +18.3, +123.1 / +16.1 ps | top +129.0 / +22.0, flat +128.4 / +21.4 ps | +118.8 / +76.8, +129.8 / +22.8, +129.8 / +22.8 ps |
 | hold at FF: slice, top, flat | +14.7, +12.1, +10.0 ps | top +8.5, flat -2.9 ps | +14.7, +17.5, +12.2 ps |
 | placed utilization of the slice | 53.43%, spares included | same slice | 53.43%, spares included (same slice) |
-| cells added by layout at the top | 6,901 without spares (hold repair 1,599) | 7,205 by cell count (hold repair 1,837) | 7,091 without spares (hold repair 1,995) |
+| cells added by layout at the top | 6,901 without spares (hold repair 1,599) | 6,933 without spares (hold repair 1,837) | 7,091 without spares (hold repair 1,995) |
 | global routing of the top | 746 over | 20 over | 20 over |
 | power at SS, slice | 33.6 / 37.0 mW, leakage 0.730 mW | same slice | 33.6 / 37.0 mW, leakage 0.730 mW |
 | power at SS, top's own | 5.25 mW at 850, leakage 0.117 mW with spares | | 5.49 mW at 850, leakage 0.107 mW with spares |
